@@ -820,11 +820,13 @@ module pcc_tap_update
     end
   end
 
-  always_comb begin
+  // The step is registered, since the shifter holds still for the cycle
+  // before TURN and UPDATE and its sign bit fans out to the whole detect.
+  always_ff @(posedge clk) begin
     if (shifter[GW-1:15] != {(GW-15){shifter[15]}}) begin
-      refined_step = {shifter[GW-1], {15{~shifter[GW-1]}}};
+      refined_step <= {shifter[GW-1], {15{~shifter[GW-1]}}};
     end else begin
-      refined_step = shifter[15:0];
+      refined_step <= shifter[15:0];
     end
   end
 
