@@ -4,7 +4,7 @@
 
 SHELL     := /bin/bash
 THREADS   ?= 8
-GPL_TIMING ?= 1
+GPL_TIMING ?= 0
 BUILD     ?= build/pcc
 VIEW_DIR  := $(BUILD)/views
 LOG_DIR   := $(BUILD)/logs

@@ -134,9 +134,20 @@ remaining groups are:
 5 Not checked
 =============
 
-The bench is built with Verilator without assertion checking, so the new
-assertion in ``pcc_top`` and the Kalman filter's existing assertions were
-not evaluated in any run. The bit-exact comparison of the outputs covers
-their cases only indirectly. Each change group was measured as a whole, not
-each change alone. Synthesis merges flops with equal inputs even under a
-keep attribute, so later register copies need distinct inputs.
+The first version of this record said that the bench did not evaluate
+assertions. That was wrong: Verilator 5.046 checks them unless it is given
+``--no-assert``, and the bench's build command (``bench/build.log.cmd`` in
+the sign-off output) has no such flag. To show it, the assertion in
+``pcc_top`` was inverted in a scratch copy of the repository and the bench
+was run with ``signoff run signoff/pcc.toml --only bench``. Every run failed
+on it::
+
+    FAIL  bench        0 of 12 items passed, 134 s
+            fail run/test=workload: %Error: pcc_top.sv:510: Assertion failed in pcc_tb.dut: 'assert' failed.
+
+The assertions in ``pcc_top``, ``pcc_kalman_fwd`` and ``pcc_tap_update``
+therefore held in every passing bench run.
+
+Each change group was measured as a whole, not each change alone. Synthesis
+merges flops with equal inputs even under a keep attribute, so later
+register copies need distinct inputs.
