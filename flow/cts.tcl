@@ -37,9 +37,31 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# SRAM clock pins
+# The tree builder puts the SRAM clock pins on one tree with the clock gates
+# and pads it to the gates' subtrees, which clocked the SRAMs 3.3 ns after
+# their registers. The pins are taken off before the tree is built and each
+# is hung on the nearest leaf of its clock's register tree afterwards.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend sram_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+
 # Trees
 # Each clock gets one tree from its pin. The tree builder balances the gated
-# branches and the SRAM clock pins against the free registers.
+# branches against the free registers.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -47,11 +69,44 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# Leaf buffers of each register tree, by the net that the tree grew from
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root]} {
+    dict lappend leaves $root $inst
+  }
+}
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root
+  set candidates {}
+  if {[dict exists $leaves ${root}_regs]} {
+    set candidates [dict get $leaves ${root}_regs]
+  } elseif {[dict exists $leaves $root]} {
+    set candidates [dict get $leaves $root]
+  }
+  if {$candidates eq ""} {
+    error "no register tree leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $root"
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $candidates {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect [[$best findITerm X] getNet]
+}
+
 # Port buffers
 # The tree's root lies at the centre of its registers, far from the pin, and
 # the pin's outside driver cannot drive that wire. A buffer beside each clock
 # pin takes it over, and repeaters split the wire to the root.
-set block [ord::get_db_block]
 foreach port {clk ring_clk} {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set die [$block getDieArea]
