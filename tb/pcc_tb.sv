@@ -343,6 +343,8 @@ module pcc_tb;
   bit  flag_open [0:MAX_BLOCKS-1];
   bit  dlv_full  [0:MAX_BLOCKS-1];
   int  dlv_time  [0:MAX_BLOCKS-1];
+  int  burst_end [0:MAX_BURSTS-1];
+  int  sweeps_timed = 0;
   int  p1_starts = 0;
   int  p2_starts = 0;
   bit  prev_p1 = 0;
@@ -429,6 +431,7 @@ module pcc_tb;
       dlv_time[i]  = -1;
       blk_time[i]  = -1;
     end
+    for (i = 0; i < MAX_BURSTS; i++) burst_end[i] = -1;
     for (i = 0; i < MAX_SAMPLES; i++) pair_time[i] = -1;
     late_owed = -1;
     late_credit = -1;
@@ -491,11 +494,30 @@ module pcc_tb;
       if (verbose) $display("%0t P%0d(%0d) burst done, cycle %0d", $realtime, pass + 1, blk, cyc);
       if (pass == 0 && blk < MAX_BLOCKS) p1_last[blk] = cyc;
       if (pass == 1) p2_bursts++;
+      if (b < MAX_BURSTS) burst_end[b] = cyc;
       sb_b++;
       sb_n = 0;
     end else begin
       sb_n++;
     end
+  endtask
+
+  // A second-pass sweep can only be held by the subtraction of the pass two
+  // before it in engine order (burst 2k for P2(k)), which uses the same state
+  // bank. When that burst has left 16 cycles or more before P2(k) starts, the
+  // sweep runs at one sample every 4 cycles and P1(k+2) follows with no idle
+  // cycle, exactly 2048 cycles after the P2(k) start.
+  localparam int SWEEP_CYCLES = 4 * BLOCK;
+
+  task automatic check_sweep(input int k);
+    int burst_left;
+    if (p2_start[k] < 0 || 2 * k >= MAX_BURSTS) return;
+    burst_left = burst_end[2 * k];
+    if (burst_left < 0 || burst_left + 16 > p2_start[k]) return;
+    sweeps_timed++;
+    if (p1_start[k + 2] - p2_start[k] != SWEEP_CYCLES)
+      fail($sformatf("P1(%0d) started %0d cycles after P2(%0d), expected %0d for an unheld sweep",
+                     k + 2, p1_start[k + 2] - p2_start[k], k, SWEEP_CYCLES));
   endtask
 
   // a forward pass starts
@@ -526,6 +548,7 @@ module pcc_tb;
       end else begin
         p1_start[blk] = cyc;
         p1_starts++;
+        if (blk >= 2) check_sweep(blk - 2);
       end
     end
     st_n++;
@@ -1223,7 +1246,7 @@ module pcc_tb;
 
   task automatic bench_end();
     wait_cycles(4);
-    $display("FREQ judged %0d times", freq_checked);
+    $display("FREQ judged %0d times, %0d second-pass sweeps timed", freq_checked, sweeps_timed);
     if (errors == 0 && late_owed < 0 && drop_owed < 0) begin
       $display("BENCH PASS");
     end else begin
