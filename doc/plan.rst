@@ -585,8 +585,8 @@ clock groups are declared. No multicycle path is used.
 ------------
 
 The outline is sized from the scan-inserted netlist. Its standard cells
-cover 645,990 um2 and the ten macros 2,657,733 um2, so the starting area is
-3,303,722 um2. Starting utilization is this area over the core area, before
+cover 648,481 um2 and the ten macros 2,657,733 um2, so the starting area is
+3,306,214 um2. Starting utilization is this area over the core area, before
 taps, clock tree and repair buffers are added.
 
 Outline A takes 44% starting utilization at an aspect ratio near 1.6:1 with
@@ -607,17 +607,17 @@ The two outlines are given in the table below.
      - core area (mm2)
      - starting utilization
    * - A (``pcc``)
-     - 3490.02 x 2186.88
-     - 3467.94 x 2165.12
-     - 7.508
+     - 3488.18 x 2189.60
+     - 3466.10 x 2167.84
+     - 7.514
      - 44.00%
    * - B (``pcc_narrow``)
-     - 3201.14 x 2186.88
-     - 3179.06 x 2165.12
-     - 6.883
+     - 3199.30 x 2189.60
+     - 3177.22 x 2167.84
+     - 6.888
      - 48.00%
 
-No macro lies east of outline B's core edge (x = 3190.10 um), so both
+No macro lies east of outline B's core edge (x = 3188.26 um), so both
 outlines share one macro placement.
 
 8.2 Macros

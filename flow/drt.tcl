@@ -27,7 +27,7 @@ detailed_route \
 # Each round adds diodes at the violating pins and routes again.
 set round 0
 while {[check_antennas -report_file $out_dir/drt_antennas_$round.rpt] > 0 && $round < 3} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
   global_connect
   detailed_route \
     -output_drc $out_dir/drt_violations.rpt \

@@ -64,7 +64,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 pin_access
-global_route -congestion_iterations 30 \
+global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $out_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slack $summary "global route"
@@ -74,31 +74,35 @@ report_overflow $summary "global route" $out_dir/grt_congestion.rpt
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# The incremental routes may leave overflow after cells moved; it is
-# reported, and detailed routing must clear it.
+# The router keeps the routes of repaired nets up to date. Legalized cells
+# are then routed again in full: an incremental route (-end_incremental)
+# stopped with GRT-0232 on both outlines, with or without overflow left, and
+# whatever -allow_congestion said. Overflow is reported, and detailed routing
+# must clear it.
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/grt_congestion_design.rpt
-
-estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/grt_congestion_timing.rpt
 global_connect
+detailed_placement
+global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $out_dir/grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_corner_slack $summary "after repair"
-report_overflow $summary "after repair" $out_dir/grt_congestion_timing.rpt
+report_overflow $summary "after repair" $out_dir/grt_congestion_repair.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
-# The margin leaves room for the detailed router's longer wires.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# The margin leaves room for the detailed router's longer wires. The repair
+# routes incrementally, which can stop as above; the stop is reported, and
+# the rounds after detailed routing repair what is left.
+if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
+  set handle [open $summary a]
+  puts $handle "antenna repair stopped: $message"
+  close $handle
+}
 global_connect
 check_placement -verbose
 check_antennas -report_file $out_dir/grt_antennas.rpt
