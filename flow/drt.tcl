@@ -18,8 +18,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 detailed_route \
   -output_drc $out_dir/drt_violations.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] \
   -droute_end_iter 64 \
   -verbose 1
 
@@ -31,8 +29,6 @@ while {[check_antennas -report_file $out_dir/drt_antennas_$round.rpt] > 0 && $ro
   global_connect
   detailed_route \
     -output_drc $out_dir/drt_violations.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] \
     -droute_end_iter 64 \
     -verbose 1
   incr round
