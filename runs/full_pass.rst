@@ -187,3 +187,53 @@ the ports by reading the RTL, not by proof or simulation, and stay listed:
      - one write enable of ``u_sequencer.desc_tag`` stuck at 0
      - it belongs to entry 3, which second passes (always of even pass
        number) never write
+
+6 Global route
+==============
+
+The first version of flow/grt.tcl stopped on both outlines with GRT-0232
+(routing congestion too high) at the end of its first incremental route,
+although outline B's first route had no overflow and ``-allow_congestion``
+was given. The stage now repairs on the routed parasitics, legalizes, and
+routes again in full. Pin access took 8 to 10 minutes of each run, and the
+hold repair of outline A on routed parasitics about 35 minutes, at 8
+threads. The summaries (``grt_summary.rpt``) give the figures in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - outline A
+     - outline B
+   * - slow setup WNS / TNS at the first route (ns)
+     - -1.468 / -146.1
+     - -3.004 / -147.0
+   * - overflow at the first route (tracks)
+     - 1
+     - 1
+   * - slow setup WNS / TNS after repair (ns)
+     - -0.458 / -10.16
+     - -3.023 / -39.63
+   * - hold WNS after repair, slow / fast (ns)
+     - +0.216 / +0.040
+     - +0.204 / +0.020
+   * - overflow after repair (tracks)
+     - 0
+     - 0
+   * - diodes inserted
+     - 1,995
+     - 1,759
+   * - slow setup WNS after antenna repair (ns)
+     - -0.488
+     - -3.134
+   * - hold WNS after antenna repair, slow / fast (ns)
+     - +0.218 / -0.026
+     - +0.141 / +0.002
+
+Antenna repair is the last step of the stage and is not followed by
+electrical repair. It left a slew of 3.19 ns (limit 0.5 ns) on
+``_115661_/A`` and 0.44 pF on ``_115660_/Y`` (limit 0.21 pF) in outline A,
+and 1.22 ns on ``_088356_/A1`` in outline B, and it cost outline A 26 ps of
+fast hold.
