@@ -237,3 +237,62 @@ electrical repair. It left a slew of 3.19 ns (limit 0.5 ns) on
 ``_115661_/A`` and 0.44 pF on ``_115660_/Y`` (limit 0.21 pF) in outline A,
 and 1.22 ns on ``_088356_/A1`` in outline B, and it cost outline A 26 ps of
 fast hold.
+
+The worst setup paths after global route (``grt_timing.rpt``, slow corner)
+are these::
+
+    outline A
+    Startpoint: u_forward.u_kalman.u_m1.p[28]_reg
+    Endpoint: u_forward.u_kalman.st_wdata[1]_reg
+       8.069    8.069   clock network delay (propagated)
+       7.352   19.852   clock network delay (propagated)
+              -0.488   slack (VIOLATED)
+
+    outline B
+    Startpoint: u_smoother.reading_reg
+    Endpoint: u_state1.u_macro (falling edge-triggered flip-flop clocked by clk)
+              -3.134   slack (VIOLATED)
+
+In outline A the Kalman filter's state write-back loses 0.72 ns to the later
+clock of its launching multiplier register, which lies deeper in the gated
+tree. Outline B's worst path is the state banks' read address of section 3.
+
+7 Detailed route
+================
+
+Detailed routing of both outlines started from the databases of section 6
+at 8 threads each, side by side. Most violations are shorts and spacing on
+met1, where the pins are. The counts after each optimization iteration, as
+far as they had come when this record was written, are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - iteration
+     - outline A
+     - outline B
+   * - 0
+     - 50,640
+     - 47,637
+   * - 1
+     - 28,597
+     - 25,110
+   * - 2
+     - 26,329
+     - 23,546
+   * - 3 to 8
+     - not reached
+     - 5,957, 2,308, 1,206, 709, 428, 322
+
+Outline B's first iterations took 14 to 19 minutes each and the later ones
+3 to 8 minutes. The global router was left 55% of met1 (adjustment 0.45);
+reserving more of met1 for pin access (0.6 on met1, 0.45 on met2, 0.2 and
+0.15 above) is the change to judge at global route in the next pass.
+
+8 Not run
+=========
+
+Fill, the final databases, the GDS, the whole sign-off of either outline,
+power and IR drop, and the own checks on the final netlists were not reached
+in this run. No post-route repair stage exists yet.

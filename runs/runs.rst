@@ -86,3 +86,57 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - --
      - 82,963 cells synthesized, 93,194 placed
+   * - 6
+     - full_pass
+     - placement, outline A
+     - +0.036
+     - 0.00
+     - --
+     - 3
+     - --
+     - 93,428 cells
+   * - 6
+     - full_pass
+     - placement, outline B
+     - -2.691
+     - -28.85
+     - --
+     - 2
+     - --
+     - 93,985 cells
+   * - 6
+     - full_pass
+     - clock tree, outline A
+     - -0.004
+     - -0.004
+     - +0.099 (ss), +0.045 (ff)
+     - --
+     - --
+     - --
+   * - 6
+     - full_pass
+     - clock tree, outline B
+     - -2.487
+     - -28.77
+     - +0.220 (ss), +0.023 (ff)
+     - --
+     - --
+     - --
+   * - 6
+     - full_pass
+     - global route, outline A
+     - -0.488
+     - -13.11
+     - +0.218 (ss), -0.026 (ff)
+     - 0
+     - --
+     - --
+   * - 6
+     - full_pass
+     - global route, outline B
+     - -3.134
+     - -45.18
+     - +0.141 (ss), +0.002 (ff)
+     - 0
+     - --
+     - --

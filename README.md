@@ -11,48 +11,60 @@ from one frozen scan-inserted netlist.
 
 ![Outline A after placement: frame banks in two rows at the north-west, soft-symbol and state banks to the south and east, standard cells in grey](doc/images/placement_a.png)
 
-Outline A after placement (run 3), 3490 x 2187 um.
+Outline A after placement (run 6), 3488 x 2190 um; the picture is written by
+flow/place.tcl and scaled to 720 pixels (doc/images, outline B beside it).
 
 ## Status
 
-Figures below come from the runs recorded in runs/. Runs 2 and 3 ran the
-flow of commit `c8f80d6`, and run 4 the clock-tree stage of the commit that
-follows it, on the same RTL. Run 5 ran on the RTL of the commit
-that shortens the placed paths, which is the RTL of this checkout. The
-design is **not signed off**: no GDS exists yet and no whole
+Figures below come from the runs recorded in runs/. Run 6
+(runs/full_pass.rst) ran the flow of this checkout on the RTL of commit
+`28526ab`, which is the RTL of this checkout and is frozen (see below). The
+design is **not signed off**: detailed routing of both outlines was still
+running when these figures were taken, so no GDS exists yet and no whole
 `signoff run` has been made.
 
 Closed:
 
 - specification, interface, design review, reference model and vectors
-- RTL of every unit at full size (`ECHO_TAPS` = 4), ten SRAM macros
-- self-checking testbench: 12 runs pass; mutants and coverage pass
+- RTL of every unit at full size (`ECHO_TAPS` = 4), ten SRAM macros; RTL
+  freeze declared at commit `28526ab` (runs/full_pass.rst, section 2)
+- self-checking testbench: 12 runs pass, with the RTL's assertions
+  evaluated; mutants 28 of 30 and 18 of 20 caught, coverage 99.41% of lines
+  and 99.14% of branches
   (`signoff run signoff/pcc.toml --only lock,design,bench,mutants,coverage`)
 - constraints for `func` and `shift`; `signoff run --early` passes on both
   levels
-- flow through placement of both outlines, with the floorplan and scan check;
-  continuous integration (bash .ci/run) passed on commit `62650df` in 26
-  minutes
-- own checks: scan shift through all eight chains, unknown control outputs
-  after reset, pin comparison of the two outlines (runs/own_checks.rst, on
-  the scan-inserted netlist and the floorplans)
+- placed timing of outline A: WNS +0.036 ns against the goal of -0.63 ns
+  (run 6)
+- clock trees of both outlines, with the SRAM clock pins on the register
+  trees; outline A setup WNS -0.004 ns and hold +0.099 / +0.045 ns (slow /
+  fast) after repair on placement parasitics
+- global routing of both outlines with no overflow after repair
+- continuous integration (bash .ci/run) passed on commit `f08cdaa`
+  (4 passed, 0 failed, 29 minutes at 4 threads); later commits change
+  documents and records only
 
 Open:
 
-- placed timing of outline A: WNS -2.755 ns (run 3, timing-driven) against
-  the goal of -0.63 ns; the RTL changes of run 5 bring the non-timing-driven
-  placement from -3.69 to -0.975 ns, and the remaining paths are named in
-  runs/rtl_timing.rst; the timing-driven flow has not been run on the new RTL
-- clock tree of outline A built, setup WNS -4.244 ns after repair; global
-  routing stopped with GRT-0183 (runs/clock_tree_a.rst); the fix is in
-  flow/grt.tcl and has not been run
-- detailed routing, GDS, the whole sign-off of both outlines, power and IR
-  drop: not run
-- outline B: placed only (WNS -4.119 ns)
-- size: 82,644 cells against about 40,000 planned (runs/synthesis_4taps.rst)
+- detailed routing of both outlines: running when this was written; met1
+  shorts converge slowly (outline B: 47,637 violations after the first
+  iteration, 322 after the ninth)
+- fill, final database, GDS, the whole sign-off of both outlines, power and
+  IR drop: not reached
+- own checks on the final netlists (scan shift, X check, pin comparison,
+  floorplan check): run on the scan-inserted netlist and floorplans only
+- outline B timing: setup WNS -3.134 ns after global route, on the state
+  banks' read address, whose pins face the east edge 60 um from outline B's
+  core edge (runs/full_pass.rst, section 3)
+- outline A after global route: setup WNS -0.488 ns, fast hold -0.026 ns,
+  one slew (3.19 ns) and one capacitance miss left by antenna repair
+- no post-route repair (ECO) stage yet
+- size: about 83,000 cells against about 40,000 planned
+  (runs/synthesis_4taps.rst)
+- four surviving mutants judged unobservable by reading the RTL, not by
+  proof (runs/full_pass.rst, section 5)
 - four-state simulation of the RTL: Icarus 13 cannot compile
   `pcc_booth_mult.sv`, so the own X check runs on the gate netlist instead
-- RTL freeze has not been declared
 
 ## Targets and results
 
@@ -61,17 +73,17 @@ figure and the run that measured it.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | WNS -2.755 ns placed, -4.244 ns after the clock tree | runs 3, 4 |
-| placed timing of outline A | WNS >= -0.63 ns | -2.755 ns (timing-driven, old RTL); -0.975 ns (non-timing-driven, current RTL) | runs 3, 5 |
-| hold, fast corner | >= 0 | +0.045 ns after the clock tree (placement parasitics) | run 4 |
+| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | A: -0.488 ns, B: -3.134 ns after global route | run 6 |
+| placed timing of outline A | WNS >= -0.63 ns | +0.036 ns | run 6 |
+| hold, fast corner | >= 0 | A: -0.026 ns, B: +0.002 ns after global route | run 6 |
 | sustained throughput | <= 8.0 cycles per sample | 8.000 | bench `workload` |
-| starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% | floorplan check, run 3 |
-| outline aspect, long side south | near 1.6:1 | 3490 x 2187 um (1.60) | run 3 |
+| starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% | floorplan, run 6 |
+| outline aspect, long side south | near 1.6:1 | 3488 x 2190 um (1.59) | run 6 |
 | pins: south, west, north unchanged in outline B | no pin moved | no pin moved (floorplans) | runs/own_checks.rst |
-| scan chains | 8, chain 7 on `ring_clk` | 7 x 1484-1485 + 55, all shift | runs 2, own_checks |
+| scan chains | 8, chain 7 on `ring_clk` | 8 chains, all shift (scan-inserted netlist) | runs 2, own_checks |
 | static IR drop per rail | <= 3% | not run | -- |
 | signals on met1 to met4 | met5 kept free | flow settings held by the floorplan check | CI |
-| cells | about 40,000 | 82,644 (run 2); 82,963 (current RTL) | runs 2, 5 |
+| cells | about 40,000 | 83,138 synthesized, 93,428 placed (outline A) | run 6 |
 
 ## Layout of the repository
 
