@@ -26,6 +26,11 @@ saturated step is now a register loaded from it in every cycle, and the
 detect moves off the tap update path. The bench passed (16 of 16 items,
 ``sample_cycles`` 8.000), as did mutants and coverage.
 
+The RTL is frozen at commit ``28526ab``. The paths that the later stages of
+this run miss lie in the floorplan (outline B) or wait for post-route repair
+(outline A), not in the RTL. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded here.
+
 3 Placement
 ===========
 
