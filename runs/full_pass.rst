@@ -267,8 +267,8 @@ tree. Outline B's worst path is the state banks' read address of section 3.
 
 Detailed routing of both outlines started from the databases of section 6
 at 8 threads each, side by side. Most violations are shorts and spacing on
-met1, where the pins are. The counts after each optimization iteration, as
-far as they had come when this record was written, are given below.
+met1, where the pins are. The counts after the first optimization
+iterations are given below.
 
 .. list-table::
    :header-rows: 1
@@ -287,17 +287,136 @@ far as they had come when this record was written, are given below.
      - 26,329
      - 23,546
    * - 3 to 8
-     - not reached
+     - 6,743, 2,566, 1,586, 1,150, 848, 499
      - 5,957, 2,308, 1,206, 709, 428, 322
 
-Outline B's first iterations took 14 to 19 minutes each and the later ones
-3 to 8 minutes. The global router was left 55% of met1 (adjustment 0.45);
-reserving more of met1 for pin access (0.6 on met1, 0.45 on met2, 0.2 and
-0.15 above) is the change to judge at global route in the next pass.
+Outline B reached 0 violations after 2 h 0 min of routing (``drt_b.log``).
+The antenna rounds of flow/drt.tcl then ran as below, each followed by a
+detailed route of the changed nets::
 
-8 Not run
-=========
+    round 0   [INFO ANT-0002] Found 115 net violations.   Inserted 205 diodes.   32 min
+    round 1   [INFO ANT-0002] Found 1 net violations.     Inserted 4 diodes.      5 min
+    round 2   [INFO ANT-0002] Found 0 net violations.
 
-Fill, the final databases, the GDS, the whole sign-off of either outline,
-power and IR drop, and the own checks on the final netlists were not reached
-in this run. No post-route repair stage exists yet.
+Every route ended with ``Number of violations = 0``, and
+``drt_violations.rpt`` is empty. Outline B's final database, netlist, DEF,
+picture and GDS were written (flow/finish.tcl, flow/gds.py: top cell
+``pcc_top``, 516 cells). Outline A was still routing when this record was
+written (4 violations after its twentieth iteration).
+
+The global router was left 55% of met1 (adjustment 0.45). A global route of
+outline A's clock-tree database with that setting used 24.4% of met1's
+resources, 19.9% of met2, 20.9% of met3 and 9.0% of met4, with no overflow.
+Reserving more of met1 (0.6 on met1, 0.45 on met2, 0.2 and 0.15 above) made
+the same route run its extra overflow iterations (24 of 30 and counting when
+this record was written), so that setting needs more room than this
+floorplan gives and was not adopted.
+
+8 Outline B on its final netlist
+================================
+
+The own checks were run on outline B's final database and netlist. Each
+passed::
+
+    scan shift passed: 8 of 8 chains return the pattern at their length
+    X check passed: 0 control outputs unknown in or after reset
+    floorplan check passed      (utilization 48.00 %, 10 macros, pins, layers, 8 chains)
+
+The chains hold 1,490 registers each on ``clk`` (seven chains) and 55 on
+``ring_clk``.
+
+9 Sign-off of outline B
+=======================
+
+``signoff run signoff/pcc_narrow.toml --record`` ran on outline B's final
+database and GDS. The checks that had finished when this record was written
+are given in the table below, with the command's own lines for each miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - check
+     - result
+     - figure or note
+   * - lock, design, size, structure
+     - pass
+     - 
+   * - bench, coverage, mutants
+     - pass
+     - survivors 5, 12, 93 and 107 as in section 5
+   * - frozen, crossings, equiv, rtl
+     - pass
+     - rtl compared with ``scan_en`` and ``scan_mode`` at 0
+   * - antenna, routing, grid, placement, macros
+     - pass
+     - 
+   * - parasitics, corners, constrained, exceptions, sdc
+     - pass
+     - 
+   * - power, ir
+     - pass
+     - SRAM power only as Liberty and the 4 mW per macro state; supplies fed
+       over their 40 met5 pin shapes each
+   * - electrical
+     - fail
+     - 4,358 pins over the 0.5 ns slew limit at ss_100C_1v60, 6 SRAM outputs
+       over 27.56 fF
+   * - slack
+     - fail
+     - setup -2.883 ns, hold -0.078 ns (ss), -0.044 ns (ff)
+   * - clocks
+     - fail
+     - port registers up to 1.076 ns from their mean arrival (limit 0.5 ns)
+   * - gatesim
+     - fail
+     - ``backpressure`` from random start seed 2
+   * - drc, lvs, goals, record
+     - running
+     - the kit's KLayout deck and the Magic extraction had been running for
+       7 minutes when this record was written
+
+The misses, as the command printed them::
+
+    FAIL  slack        35 of 42 items passed, 630 s
+            fail setup/func/ss_100C_1v60: -2.8825 ns (at least 0), u_smoother.reading_reg/Q to u_state1.u_macro/addr1[6]; 28 of 21479 endpoints miss, by 37.17 ns in all
+            fail hold/func/ss_100C_1v60: -0.077701 ns (at least 0), u_regs.cfg_mu_far[2]_reg/Q to u_forward.u_tap_update.mu_far[2]_reg/D; 2 of 21475 endpoints miss, by 0.146 ns in all
+            fail hold/func/ff_n40C_1v95: -0.043635 ns (at least 0), u_regs.cfg_mu_echo[2]_reg/Q to u_forward.u_tap_update.mu_echo[2]_reg/D; 7 of 21475 endpoints miss, by 0.1327 ns in all
+    FAIL  electrical   9 of 19 items passed, 623 s
+            fail slew/func/ss_100C_1v60: 4358 pins over; worst _088356_/A1 1.269 ns (at most 0.5), _087880_/A1 1.267 ns (at most 0.5)
+            fail capacitance/func/ss_100C_1v60: 6 pins over; worst u_frame_banks.u_comp1.u_macro/dout1[16] 32.32 fF (at most 27.56), u_state0.u_macro/dout1[1] 31.71 fF (at most 27.56)
+    FAIL  clocks       12 of 16 items passed, 910 s
+            fail port_skew/func/ss_100C_1v60/clk: 1.0756 ns (at most 0.5), u_sequencer.sts_stall_reg/CLK at 6.05, mean 7.126; 94 of 179 port registers over
+            fail slew/func/tt_025C_1v80: 192.87 ps (at most 150), u_sequencer.sts_active_reg/CLK; 2 of 10485 pins over
+    FAIL  gatesim      22 of 24 items passed, 840 s
+            fail synth/test=backpressure: fails from seed2: BENCH FAIL 1 errors, after: case nominal: 25 blocks, 6400 soft symbols, 49 expected bursts
+
+The gatesim miss is not in the netlists: the RTL bench fails the same way
+with ``+verilator+seed+2``::
+
+    ERROR 53800.0 ns [backpressure] P2(0) started before the P1(0) output had finished
+
+The bench requires the whole output burst of P1(k) to have left before P2(k)
+starts. The specification asks only that the subtraction of P1(k) has
+finished (plan, section 3, and interface specification, section 4), and with
+this seed's ``canc_ready`` pattern the last samples of P1(0) are still in
+the subtractor's output buffer when P2(0) starts. Either the specification
+must say which event ends the subtraction, or the bench must follow its
+present text; neither has been changed, and the miss stays listed.
+
+The slew and capacitance misses come from the extracted wires and the
+antenna diodes added after the last electrical repair at global route, and
+the hold misses from extraction after hold repair on global-route
+parasitics. A scripted post-route repair stage on the routed database is the
+fix; it does not exist yet.
+
+10 Not run
+==========
+
+Outline A's detailed route had not finished when this record was written
+(one violation left after its twenty-fourth iteration), so its fill, final
+database, GDS, own checks and sign-off were not reached. The DRC, LVS,
+goals and record checks of outline B's run, and so its verdict and
+runs/signoff.csv, had not come in. The pin comparison of the two outlines
+was not run on final databases, since outline A has none. ``make signoff``
+has not been run end to end.

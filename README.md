@@ -11,17 +11,22 @@ from one frozen scan-inserted netlist.
 
 ![Outline A after placement: frame banks in two rows at the north-west, soft-symbol and state banks to the south and east, standard cells in grey](doc/images/placement_a.png)
 
-Outline A after placement (run 6), 3488 x 2190 um; the picture is written by
-flow/place.tcl and scaled to 720 pixels (doc/images, outline B beside it).
+Outline A after placement (run 6), 3488 x 2190 um.
+
+![Outline B after detailed routing: the same macro placement with the east edge moved in, signal wires on met1 to met4](doc/images/final_b.png)
+
+Outline B after detailed routing and fill (run 6), 3199 x 2190 um. The
+pictures are written by flow/place.tcl and flow/finish.tcl and scaled to 720
+pixels with ImageMagick (doc/images also holds outline B's placement).
 
 ## Status
 
 Figures below come from the runs recorded in runs/. Run 6
 (runs/full_pass.rst) ran the flow of this checkout on the RTL of commit
-`28526ab`, which is the RTL of this checkout and is frozen (see below). The
-design is **not signed off**: detailed routing of both outlines was still
-running when these figures were taken, so no GDS exists yet and no whole
-`signoff run` has been made.
+`28526ab`, which is the RTL of this checkout and is frozen. The design is
+**not signed off**. Outline B has a GDS and a `signoff run` that had not
+finished its DRC and LVS when these figures were taken; outline A was still
+in detailed routing.
 
 Closed:
 
@@ -31,36 +36,33 @@ Closed:
 - self-checking testbench: 12 runs pass, with the RTL's assertions
   evaluated; mutants 28 of 30 and 18 of 20 caught, coverage 99.41% of lines
   and 99.14% of branches
-  (`signoff run signoff/pcc.toml --only lock,design,bench,mutants,coverage`)
 - constraints for `func` and `shift`; `signoff run --early` passes on both
   levels
 - placed timing of outline A: WNS +0.036 ns against the goal of -0.63 ns
-  (run 6)
 - clock trees of both outlines, with the SRAM clock pins on the register
-  trees; outline A setup WNS -0.004 ns and hold +0.099 / +0.045 ns (slow /
-  fast) after repair on placement parasitics
-- global routing of both outlines with no overflow after repair
+  trees; global routing of both outlines with no overflow after repair
+- outline B: detailed routing with 0 violations and 0 antenna violations,
+  final database and GDS; own checks on its final netlist pass (scan shift
+  through all 8 chains, X check, floorplan check at 48.00%)
+- outline B sign-off, checks that pass: lock, design, size, structure,
+  bench, coverage, mutants, frozen, crossings, equiv, rtl, antenna, routing,
+  grid, placement, macros, parasitics, corners, constrained, exceptions,
+  sdc, power, ir
 - continuous integration (bash .ci/run) passed on commit `f08cdaa`
   (4 passed, 0 failed, 29 minutes at 4 threads); later commits change
-  documents and records only
+  documents, records, pictures and open items only
 
-Open:
+Open (each with its figure in signoff/pending):
 
-- detailed routing of both outlines: running when this was written; met1
-  shorts converge slowly (outline B: 47,637 violations after the first
-  iteration, 322 after the ninth)
-- fill, final database, GDS, the whole sign-off of both outlines, power and
-  IR drop: not reached
-- own checks on the final netlists (scan shift, X check, pin comparison,
-  floorplan check): run on the scan-inserted netlist and floorplans only
-- outline B timing: setup WNS -3.134 ns after global route, on the state
-  banks' read address, whose pins face the east edge 60 um from outline B's
-  core edge (runs/full_pass.rst, section 3)
-- outline A after global route: setup WNS -0.488 ns, fast hold -0.026 ns,
-  one slew (3.19 ns) and one capacitance miss left by antenna repair
-- no post-route repair (ECO) stage yet
-- size: about 83,000 cells against about 40,000 planned
-  (runs/synthesis_4taps.rst)
+- outline B sign-off misses: slack (setup -2.883 ns on the state banks' read
+  address, hold -0.078 ns), electrical (4,358 pins over the slew limit at
+  the slow corner), clocks (port registers up to 1.076 ns from their mean
+  arrival), gatesim (`backpressure` from seed 2, a bench rule stricter than
+  the specification); DRC, LVS and the run's verdict had not come in
+- outline A: detailed routing had not finished; fill, GDS, own checks on the
+  final netlist and sign-off not reached
+- no post-route repair (ECO) stage yet; `make signoff` not run end to end
+- size: 83,138 cells after synthesis against about 40,000 planned
 - four surviving mutants judged unobservable by reading the RTL, not by
   proof (runs/full_pass.rst, section 5)
 - four-state simulation of the RTL: Icarus 13 cannot compile
@@ -73,15 +75,15 @@ figure and the run that measured it.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | A: -0.488 ns, B: -3.134 ns after global route | run 6 |
+| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | B: -2.883 ns signed-off timing; A: -0.488 ns after global route | run 6 |
 | placed timing of outline A | WNS >= -0.63 ns | +0.036 ns | run 6 |
-| hold, fast corner | >= 0 | A: -0.026 ns, B: +0.002 ns after global route | run 6 |
+| hold, every corner | >= 0 | B: -0.078 ns (ss), -0.044 ns (ff) signed-off timing; A: -0.026 ns (ff) after global route | run 6 |
 | sustained throughput | <= 8.0 cycles per sample | 8.000 | bench `workload` |
-| starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% | floorplan, run 6 |
+| starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% (B also on its final database) | run 6 |
 | outline aspect, long side south | near 1.6:1 | 3488 x 2190 um (1.59) | run 6 |
-| pins: south, west, north unchanged in outline B | no pin moved | no pin moved (floorplans) | runs/own_checks.rst |
-| scan chains | 8, chain 7 on `ring_clk` | 8 chains, all shift (scan-inserted netlist) | runs 2, own_checks |
-| static IR drop per rail | <= 3% | not run | -- |
+| pins: south, west, north unchanged in outline B | no pin moved | no pin moved (floorplans); not run on the final databases | runs/own_checks.rst |
+| scan chains | 8, chain 7 on `ring_clk` | 7 x 1490 + 55, all shift on outline B's final netlist | run 6 |
+| static IR drop per rail | <= 3% | B: passes (signoff ir) | run 6 |
 | signals on met1 to met4 | met5 kept free | flow settings held by the floorplan check | CI |
 | cells | about 40,000 | 83,138 synthesized, 93,428 placed (outline A) | run 6 |
 
