@@ -164,7 +164,8 @@ starts on the wrong parity by one cycle::
 
     ERROR 130262.5 ns [silent] P1(2) started 2049 cycles after P2(0), expected 2048 for an unheld sweep
 
-The check ran 19 times over the 12 runs. With it, mutants reached 28 of 30
+The check ran 19 times over the 12 runs. The 12 runs took 36.4 s in all on
+a loaded machine, close to the bench's 40 s budget. With it, mutants reached 28 of 30
 over all modules and 18 of 20 in control logic, and coverage 99.41% of lines
 and 99.14% of branches. The four other survivors were judged unobservable at
 the ports by reading the RTL, not by proof or simulation, and stay listed:

@@ -140,3 +140,21 @@ uncertainty; a dash means the stage did not produce the figure.
      - 0
      - --
      - --
+   * - 6
+     - full_pass
+     - detailed route and GDS, outline B
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+   * - 6
+     - full_pass
+     - sign-off, outline B (DRC and LVS not in)
+     - -2.883
+     - -37.17
+     - -0.078 (ss), -0.044 (ff)
+     - --
+     - 0 (router)
+     - --
