@@ -372,10 +372,13 @@ are given in the table below, with the command's own lines for each miss.
    * - gatesim
      - fail
      - ``backpressure`` from random start seed 2
-   * - drc, lvs, goals, record
+   * - lvs
+     - pass
+     - SRAMs compared as black boxes (the kit's)
+   * - drc, goals, record
      - running
-     - the kit's KLayout deck and the Magic extraction had been running for
-       7 minutes when this record was written
+     - the kit's KLayout deck had been running for 25 minutes when this
+       record was written
 
 The misses, as the command printed them::
 
@@ -416,8 +419,8 @@ fix; it does not exist yet.
 
 Outline A's detailed route had not finished when this record was written
 (one violation left after its twenty-fourth iteration), so its fill, final
-database, GDS, own checks and sign-off were not reached. The DRC, LVS,
-goals and record checks of outline B's run, and so its verdict and
+database, GDS, own checks and sign-off were not reached. The DRC, goals
+and record checks of outline B's run, and so its verdict and
 runs/signoff.csv, had not come in. The pin comparison of the two outlines
 was not run on final databases, since outline A has none. ``make signoff``
 has not been run end to end.

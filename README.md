@@ -25,7 +25,7 @@ Figures below come from the runs recorded in runs/. Run 6
 (runs/full_pass.rst) ran the flow of this checkout on the RTL of commit
 `28526ab`, which is the RTL of this checkout and is frozen. The design is
 **not signed off**. Outline B has a GDS and a `signoff run` that had not
-finished its DRC and LVS when these figures were taken; outline A was still
+finished its DRC when these figures were taken; outline A was still
 in detailed routing.
 
 Closed:
@@ -47,7 +47,7 @@ Closed:
 - outline B sign-off, checks that pass: lock, design, size, structure,
   bench, coverage, mutants, frozen, crossings, equiv, rtl, antenna, routing,
   grid, placement, macros, parasitics, corners, constrained, exceptions,
-  sdc, power, ir
+  sdc, power, ir, lvs
 - continuous integration (bash .ci/run) passed on commit `f08cdaa`
   (4 passed, 0 failed, 29 minutes at 4 threads); later commits change
   documents, records, pictures and open items only
@@ -58,7 +58,7 @@ Open (each with its figure in signoff/pending):
   address, hold -0.078 ns), electrical (4,358 pins over the slew limit at
   the slow corner), clocks (port registers up to 1.076 ns from their mean
   arrival), gatesim (`backpressure` from seed 2, a bench rule stricter than
-  the specification); DRC, LVS and the run's verdict had not come in
+  the specification); DRC and the run's verdict had not come in
 - outline A: detailed routing had not finished; fill, GDS, own checks on the
   final netlist and sign-off not reached
 - no post-route repair (ECO) stage yet; `make signoff` not run end to end
