@@ -151,7 +151,7 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
    * - 6
      - full_pass
-     - sign-off, outline B (DRC and LVS not in)
+     - sign-off, outline B (DRC not in)
      - -2.883
      - -37.17
      - -0.078 (ss), -0.044 (ff)
