@@ -8,12 +8,15 @@ source $flow_dir/common.tcl
 set out_dir $::env(OUT_DIR)
 
 read_kit_views
-read_db $out_dir/5_2_route.odb
+# The repaired database, or the routed one when the repair stage is left out
+read_db $::env(INPUT_DB)
 
 # Fill
 # Decap cells take the larger gaps and filler cells the rest. They carry only
-# the supply rails that the routed wires already avoid.
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8
+# the supply rails that the routed wires already avoid. decap_12 is left out:
+# its nitride poly cut breaks npc.2 beside and2_0 (flow/npc_pairs.py), which
+# the kit's DRC deck found on outline B.
+filler_placement {sky130_fd_sc_hd__decap_8
   sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
   sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
