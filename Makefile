@@ -13,6 +13,11 @@ LOG_DIR   := $(BUILD)/logs
 RTL_LIST  := rtl/pcc_pkg.sv $(filter-out rtl/pcc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(RTL_LIST))
 
+# Post-route repair stage (flow/eco.tcl) between detailed routing and fill;
+# ECO=0 fills the routed database as it is
+ECO ?= 1
+FINISH_FROM := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
+
 # Synthesis: ABC mapping script and its delay target at the slow corner
 ABC_MODE      ?= map
 ABC_TARGET_PS ?= 10000
@@ -31,7 +36,7 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAGE_ENV   := OUT_DIR=$(BUILD) VIEW_DIR=$(VIEW_DIR) THREADS=$(THREADS)
 
 .PHONY: all synth scan floorplan-a floorplan-b pdn-a pdn-b place-a place-b \
-  cts-a cts-b grt-a grt-b route-a route-b final-a final-b gds-a gds-b \
+  cts-a cts-b grt-a grt-b route-a route-b eco-a eco-b final-a final-b gds-a gds-b \
   ci-flow check-floorplan check-global check-scan check-xprop check-pins own-checks \
   signoff clean-flow FORCE
 
@@ -54,6 +59,8 @@ grt-a: $(BUILD)/a/5_1_grt.odb
 grt-b: $(BUILD)/b/5_1_grt.odb
 route-a: $(BUILD)/a/5_2_route.odb
 route-b: $(BUILD)/b/5_2_route.odb
+eco-a: $(BUILD)/a/5_3_eco.odb
+eco-b: $(BUILD)/b/5_3_eco.odb
 final-a: $(BUILD)/a/final.odb
 final-b: $(BUILD)/b/final.odb
 gds-a: $(BUILD)/a/final.gds
@@ -84,7 +91,8 @@ $(eval $(call stamp,place,flow/place.tcl $(COMMON) $(SETTINGS) $(SDC_DEPS),$(SDC
 $(eval $(call stamp,cts,flow/cts.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,grt,flow/grt.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,drt,flow/drt.tcl $(COMMON) $(SETTINGS)))
-$(eval $(call stamp,finish,flow/finish.tcl $(COMMON)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/npc_pairs.py $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
+$(eval $(call stamp,finish,flow/finish.tcl $(COMMON),$(FINISH_FROM)))
 $(eval $(call stamp,gds,flow/gds.py))
 
 # ----------------------------------------------------------------------------
@@ -100,6 +108,11 @@ $(VIEW_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 $(VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# Abutted cell pairs that break the kit's npc.2 rule, from its cell layouts
+$(VIEW_DIR)/npc_pairs.txt: flow/npc_pairs.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/npc_pairs.py $@
 
 # A constraint that matches nothing is only a warning in OpenSTA, so the
 # stages that read the SDC fail on those warnings here.
@@ -156,8 +169,12 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb $(STAMP_DIR)/drt.sha
 	$(STAGE_ENV) OUT_DIR=$(@D) $(OPENROAD) flow/drt.tcl > $(LOG_DIR)/drt_$*.log 2>&1 \
 	  || { tail -n 30 $(LOG_DIR)/drt_$*.log; exit 1; }
 
-$(BUILD)/%/final.odb: $(BUILD)/%/5_2_route.odb $(STAMP_DIR)/finish.sha
-	$(STAGE_ENV) OUT_DIR=$(@D) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/finish_$*.log 2>&1 \
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb $(STAMP_DIR)/eco.sha $(VIEW_DIR)/npc_pairs.txt
+	$(STAGE_ENV) OUT_DIR=$(@D) SDC_FILES="$(SDC_FILES)" $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco_$*.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/eco_$*.log; exit 1; }
+
+$(BUILD)/%/final.odb: $(BUILD)/%/$(FINISH_FROM).odb $(STAMP_DIR)/finish.sha
+	$(STAGE_ENV) OUT_DIR=$(@D) INPUT_DB=$(@D)/$(FINISH_FROM).odb QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/finish_$*.log 2>&1 \
 	  || { tail -n 30 $(LOG_DIR)/finish_$*.log; exit 1; }
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(STAMP_DIR)/gds.sha

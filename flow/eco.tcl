@@ -1,0 +1,323 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : repair on the routed database, with extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The routed wires are extracted with the kit's rules (maximum for the slow
+# corner, minimum for the fast one). The clock fixes come first: port
+# registers that the tree clocks early get a delay cell on their clock pin,
+# and late ones move up their leaf wire (flow/eco_clock.tcl). Then slew,
+# capacitance, setup and hold are repaired. Cells that repair did not add or
+# change are locked while the new ones are legalized, abutted pairs that
+# break the kit's npc.2 rule are pulled apart, and only the nets whose pins
+# or wires changed are routed again.
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/common.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/settings.tcl
+
+set out_dir $::env(OUT_DIR)
+set summary $out_dir/eco_summary.rpt
+file delete $summary
+
+read_kit_views
+read_corner_views
+read_db $out_dir/5_2_route.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+proc note {text} {
+  global summary
+  set handle [open $summary a]
+  puts $handle $text
+  close $handle
+  puts $text
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules; the via resistances are the technology LEF's.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+define_process_corner -ext_model_index 0 X
+proc extract_corners {} {
+  global rules_dir out_dir
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $out_dir/eco_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/eco_$corner.spef
+  }
+}
+
+proc report_electrical {title} {
+  set slew [sta::max_slew_violation_count]
+  set cap  [sta::max_capacitance_violation_count]
+  note [format "  %s: %d pins over their slew limit, %d over their capacitance limit" $title $slew $cap]
+}
+
+extract_corners
+report_corner_slack $summary "routed, extracted"
+report_electrical "routed, extracted"
+
+# State before the repair: master, location and orientation of every
+# instance, and the pins on every signal net
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# A wire with a segment that is neither horizontal nor vertical: edits can
+# leave one where a wire met a pin, which stops the detailed router
+# (DRT-1010) on nets that seemed untouched.
+proc has_diagonal {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne "" && [lindex $point 0] != [lindex $previous 0]
+          && [lindex $point 1] != [lindex $previous 1]} {
+        return 1
+      }
+      set previous $point
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                          $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous ""
+    }
+  }
+  return 0
+}
+
+# The global router keeps the capacity of the global-route stage
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock fixes
+# ----------------------------------------------------------------------------
+
+source $flow_dir/eco_clock.tcl
+
+# ----------------------------------------------------------------------------
+# Data repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer"
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+
+# ----------------------------------------------------------------------------
+# Legalization of the new and changed cells
+# ----------------------------------------------------------------------------
+
+# Abutted pairs that break the kit's npc.2 rule, from flow/npc_pairs.py:
+# the right cell of each such pair gets a site of padding on its left and is
+# legalized again.
+set npc_pairs [dict create]
+set handle [open $::env(VIEW_DIR)/npc_pairs.txt]
+while {[gets $handle line] >= 0} {
+  if {[string match "#*" $line] || [llength $line] != 3} {
+    continue
+  }
+  dict set npc_pairs [join $line " "] 1
+}
+close $handle
+if {[dict size $npc_pairs] == 0} {
+  error "no npc pairs read from $::env(VIEW_DIR)/npc_pairs.txt"
+}
+
+proc npc_violations {} {
+  global npc_pairs
+  set starts [dict create]
+  set found {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set starts "[$box yMin],[$box xMin]" $inst
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key "[$box yMin],[$box xMax]"
+    if {![dict exists $starts $key]} {
+      continue
+    }
+    set right [dict get $starts $key]
+    set orientation [expr {[$inst getOrient] eq "MX" ? "FS" : "N"}]
+    if {[dict exists $npc_pairs "[[$inst getMaster] getName] [[$right getMaster] getName] $orientation"]} {
+      lappend found $right
+    }
+  }
+  return $found
+}
+
+# Unchanged cells are locked, so that only the new and resized ones move.
+# Tie cells stay free: antenna diodes placed after the last legalization
+# can sit inside their padding, which the placer then restores.
+set padded [dict create]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set violations [npc_violations]
+  if {$pass > 0 && [llength $violations] == 0} {
+    break
+  }
+  foreach inst $violations {
+    dict set padded [$inst getName] $inst
+  }
+  note [format "  placement pass %d: %d abutted pairs break npc.2" $pass [llength $violations]]
+  if {[dict size $padded] > 0} {
+    set_placement_padding -instances [get_cells [dict keys $padded]] -left 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"
+        && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"
+        && ![dict exists $padded $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+set violations [npc_violations]
+note [format "  after legalization: %d abutted pairs break npc.2" [llength $violations]]
+check_placement -verbose
+
+# Nets to route again: every signal net on a new, resized, moved or turned
+# cell, every net whose pins changed, every net without wires and every net
+# with a diagonal segment.
+set changed [dict create]
+set touched_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr touched_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set rewired 0
+set unrouted 0
+set diagonal 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed $name $net
+    incr rewired
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set changed $name $net
+      incr unrouted
+    }
+  } elseif {[has_diagonal $wire]} {
+    dict set changed $name $net
+    incr diagonal
+  }
+}
+foreach net [dict values $changed] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+note [format "  %d cells added, resized, moved or turned; nets with changed pins %d, without wires %d, with diagonal segments %d; %d nets to route again" \
+  $touched_cells $rewired $unrouted $diagonal [dict size $changed]]
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $out_dir/eco_congestion.rpt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets, antenna rounds
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $out_dir/eco_violations.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+set round 0
+while {[check_antennas -report_file $out_dir/eco_antennas_$round.rpt] > 0 && $round < 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
+  global_connect
+  detailed_route \
+    -output_drc $out_dir/eco_violations.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  incr round
+}
+
+write_db $out_dir/5_3_eco.odb
+
+# ----------------------------------------------------------------------------
+# Figures after the repair, on wires extracted again
+# ----------------------------------------------------------------------------
+
+extract_corners
+report_corner_slack $summary "after repair, extracted"
+report_electrical "after repair, extracted"
+
+set handle [open $out_dir/eco_timing.rpt w]
+close $handle
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 3 >> $out_dir/eco_timing.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3 >> $out_dir/eco_timing.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout >> $summary
+report_design_area >> $summary
+

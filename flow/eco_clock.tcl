@@ -1,0 +1,193 @@
+# ----------------------------------------------------------------------------
+# eco_clock.tcl : port registers near the mean clock arrival (sourced by
+# eco.tcl, with the routed database, both corners and extracted parasitics
+# loaded)
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival of all registers, and the
+# registers on port paths must stay near that mean. The tree builder leaves
+# the free registers of clk about 1 ns ahead of the gated ones, which are
+# most of them, and a few port registers hang behind repair buffers on their
+# leaf wires. Early port registers get a delay cell on their clock pin,
+# shared by those on one leaf net; a late one is moved up its leaf to the
+# input of a repair buffer when that brings it nearer the mean.
+
+# Window kept after the fix, at the slow corner: the limit is 0.5 ns.
+set port_window_ns 0.3
+
+# Registers and macros stop the search for port registers
+proc eco_is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {__(s?e?df|dl|sdl)} [$master getName]]}]
+}
+
+# Instances on port paths: the first registers after each input and the last
+# ones before each output, found through combinational cells only.
+proc eco_port_registers {} {
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set start [$bterm getNet]
+    if {$start eq "NULL" || [$start getSigType] eq "CLOCK"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set front [list $start]
+    set seen [dict create]
+    while {[llength $front]} {
+      set net [lindex $front 0]
+      set front [lrange $front 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[eco_is_register $inst]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend front [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Latency in ns of a rising clock at a pin, at the slow corner
+proc eco_rise_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  dict for {clock corners} $times {
+    if {[dict exists $corners slow]} {
+      return [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  return ""
+}
+
+# Delay cells by the lateness they add at the slow corner
+proc eco_delay_cell {early_ns} {
+  if {$early_ns >= 0.75} {
+    return sky130_fd_sc_hd__clkdlybuf4s50_2
+  } elseif {$early_ns >= 0.45} {
+    return sky130_fd_sc_hd__clkdlybuf4s25_2
+  }
+  return sky130_fd_sc_hd__clkdlybuf4s15_2
+}
+
+set clock_latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set port_registers [eco_port_registers]
+set early_groups [dict create]
+set late_pins {}
+set port_count 0
+dict for {clock pins} $clock_latencies {
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    if {[dict exists $corners slow]} {
+      set sum [expr {$sum + [dict get $corners slow] * 1e9}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set mean [expr {$sum / $count}]
+  dict set clock_means $clock $mean
+  dict for {pin corners} $pins {
+    set name [get_full_name [$pin instance]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $port_registers $name] || ![dict exists $corners slow]} {
+      continue
+    }
+    incr port_count
+    set offset [expr {[dict get $corners slow] * 1e9 - $mean}]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {$offset < -$port_window_ns} {
+      dict lappend early_groups [[$iterm getNet] getName] [list $iterm $offset]
+    } elseif {$offset > $port_window_ns} {
+      lappend late_pins [list $iterm $offset $mean]
+    }
+  }
+}
+note [format "  port registers: %d; early groups %d, late %d (window %.2f ns at the slow corner)" \
+  $port_count [dict size $early_groups] [llength $late_pins] $port_window_ns]
+
+# Early port registers: one delay cell per leaf net, beside its loads
+set index 0
+dict for {net_name members} $early_groups {
+  set pins {}
+  set sum 0.0
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    lassign $member iterm offset
+    set inst [$iterm getInst]
+    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set sum [expr {$sum + $offset}]
+    lassign [$inst getLocation] ix iy
+    set x [expr {$x + $ix / 1000.0}]
+    set y [expr {$y + $iy / 1000.0}]
+  }
+  set n [llength $members]
+  set early [expr {-$sum / $n}]
+  set cell [eco_delay_cell $early]
+  insert_buffer -net $net_name -load_pins $pins -buffer_cell $cell \
+    -location [list [expr {$x / $n}] [expr {$y / $n}]] \
+    -buffer_name eco_port_delay_$index -net_name eco_port_clock_$index
+  note [format "    %s: %d port registers %.3f ns early, %s" $net_name $n $early $cell]
+  incr index
+}
+
+# Late port registers: up past repair buffers on the leaf wire while that
+# brings the register nearer the mean
+foreach entry $late_pins {
+  lassign $entry iterm offset mean
+  set inst [$iterm getInst]
+  set best_net ""
+  set best_offset $offset
+  set net [$iterm getNet]
+  for {set level 0} {$level < 3} {incr level} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$driver_inst getMaster] getName]]} {
+      break
+    }
+    set input [$driver_inst findITerm A]
+    set up [$input getNet]
+    set latency [eco_rise_latency [get_pins [$driver_inst getName]/A]]
+    if {$latency eq ""} {
+      break
+    }
+    set estimate [expr {$latency - $mean}]
+    if {abs($estimate) < abs($best_offset) && $estimate > -$port_window_ns} {
+      set best_net $up
+      set best_offset $estimate
+    }
+    set net $up
+  }
+  if {$best_net ne ""} {
+    set pin_name [[$iterm getMTerm] getName]
+    $iterm disconnect
+    $iterm connect $best_net
+    note [format "    %s/%s: %.3f ns late, moved to %s (%.3f ns at its driver's input)" \
+      [$inst getName] $pin_name $offset [$best_net getName] $best_offset]
+  } else {
+    note [format "    %s: %.3f ns late, left" [$inst getName] $offset]
+  }
+}
