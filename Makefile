@@ -13,9 +13,10 @@ LOG_DIR   := $(BUILD)/logs
 RTL_LIST  := rtl/pcc_pkg.sv $(filter-out rtl/pcc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(RTL_LIST))
 
-# Post-route repair stage (flow/eco.tcl) between detailed routing and fill;
-# ECO=0 fills the routed database as it is
-ECO ?= 1
+# Post-route repair stage (flow/eco.tcl) between detailed routing and fill.
+# It is left out by default (ECO=0 fills the routed database as it is) until
+# it has routed a repaired database clean; ECO=1 runs it.
+ECO ?= 0
 FINISH_FROM := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 
 # Synthesis: ABC mapping script and its delay target at the slow corner

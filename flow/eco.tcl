@@ -94,10 +94,12 @@ foreach net [$block getNets] {
   }
 }
 
-# A wire with a segment that is neither horizontal nor vertical: edits can
-# leave one where a wire met a pin, which stops the detailed router
-# (DRT-1010) on nets that seemed untouched.
-proc has_diagonal {wire} {
+# Wires that the detailed router cannot read back: one with a segment that is
+# neither horizontal nor vertical, or with a wire extension (POINT_EXT). The
+# router's reader mistakes a turn onto an extended point for a diagonal and
+# stops with DRT-1010 on nets that the repair did not touch, which stopped
+# the first runs of this stage on outline B. Such nets are routed again.
+proc unreadable_wire {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set previous ""
@@ -106,7 +108,10 @@ proc has_diagonal {wire} {
     if {$op == $odb::dbWireDecoder_END_DECODE} {
       break
     }
-    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      return 1
+    }
+    if {$op == $odb::dbWireDecoder_POINT} {
       set point [lrange [$decoder getPoint] 0 1]
       if {$previous ne "" && [lindex $point 0] != [lindex $previous 0]
           && [lindex $point 1] != [lindex $previous 1]} {
@@ -226,7 +231,7 @@ check_placement -verbose
 
 # Nets to route again: every signal net on a new, resized, moved or turned
 # cell, every net whose pins changed, every net without wires and every net
-# with a diagonal segment.
+# whose wires the router cannot read back.
 set changed [dict create]
 set touched_cells 0
 foreach inst [$block getInsts] {
@@ -245,7 +250,7 @@ foreach inst [$block getInsts] {
 }
 set rewired 0
 set unrouted 0
-set diagonal 0
+set unreadable 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -261,9 +266,9 @@ foreach net [$block getNets] {
       dict set changed $name $net
       incr unrouted
     }
-  } elseif {[has_diagonal $wire]} {
+  } elseif {[unreadable_wire $wire]} {
     dict set changed $name $net
-    incr diagonal
+    incr unreadable
   }
 }
 foreach net [dict values $changed] {
@@ -275,8 +280,8 @@ foreach net [dict values $changed] {
     odb::dbWire_destroy $wire
   }
 }
-note [format "  %d cells added, resized, moved or turned; nets with changed pins %d, without wires %d, with diagonal segments %d; %d nets to route again" \
-  $touched_cells $rewired $unrouted $diagonal [dict size $changed]]
+note [format "  %d cells added, resized, moved or turned; nets with changed pins %d, without wires %d, with wires the router cannot read %d; %d nets to route again" \
+  $touched_cells $rewired $unrouted $unreadable [dict size $changed]]
 
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $out_dir/eco_congestion.rpt
