@@ -158,3 +158,39 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 0 (router)
      - --
+   * - 7
+     - signoff_pass
+     - kit DRC deck on run 6 GDS, outline B
+     - --
+     - --
+     - --
+     - --
+     - 3 (npc.2)
+     - --
+   * - 7
+     - signoff_pass
+     - whole sign-off, outline B (SIGNOFF FAIL)
+     - -2.883
+     - -37.17
+     - -0.078 (ss), -0.044 (ff)
+     - --
+     - 2 (npc.2, kit deck)
+     - 894,868 um2 of cells
+   * - 7
+     - signoff_pass
+     - post-route repair, outline B (stopped in detailed route)
+     - --
+     - --
+     - --
+     - congestion (GRT-0115)
+     - 155,919 at 30% of iteration 0
+     - 3,933 cells changed
+   * - 7
+     - signoff_pass
+     - detailed route, outline A (antenna rounds running)
+     - --
+     - --
+     - --
+     - --
+     - 0 (router)
+     - --

@@ -15,18 +15,22 @@ Outline A after placement (run 6), 3488 x 2190 um.
 
 ![Outline B after detailed routing: the same macro placement with the east edge moved in, signal wires on met1 to met4](doc/images/final_b.png)
 
-Outline B after detailed routing and fill (run 6), 3199 x 2190 um. The
+Outline B after detailed routing and fill (run 6; run 7 filled it again
+without `decap_12`, which the picture does not show), 3199 x 2190 um. The
 pictures are written by flow/place.tcl and flow/finish.tcl and scaled to 720
 pixels with ImageMagick (doc/images also holds outline B's placement).
 
 ## Status
 
-Figures below come from the runs recorded in runs/. Run 6
-(runs/full_pass.rst) ran the flow of this checkout on the RTL of commit
-`28526ab`, which is the RTL of this checkout and is frozen. The design is
-**not signed off**. Outline B has a GDS and a `signoff run` that had not
-finished its DRC when these figures were taken; outline A was still
-in detailed routing.
+Figures below come from the runs recorded in runs/. Runs 6 and 7
+(runs/full_pass.rst, runs/signoff_pass.rst) ran the flow of this checkout on
+the RTL of commit `28526ab`, which is the RTL of this checkout and is
+frozen; the figures of run 7 were taken at commit `aae9027` and the commits
+after it, which change the repair stage's default, records and documents.
+The design is **not signed off**. Outline B has a GDS and a whole `signoff
+run` (SIGNOFF FAIL: DRC, with slack, clocks, electrical and gatesim open).
+Outline A has a detailed route with 0 violations; its antenna rounds, GDS
+and sign-off had not finished.
 
 Closed:
 
@@ -42,31 +46,38 @@ Closed:
 - clock trees of both outlines, with the SRAM clock pins on the register
   trees; global routing of both outlines with no overflow after repair
 - outline B: detailed routing with 0 violations and 0 antenna violations,
-  final database and GDS; own checks on its final netlist pass (scan shift
-  through all 8 chains, X check, floorplan check at 48.00%)
-- outline B sign-off, checks that pass: lock, design, size, structure,
-  bench, coverage, mutants, frozen, crossings, equiv, rtl, antenna, routing,
-  grid, placement, macros, parasitics, corners, constrained, exceptions,
-  sdc, power, ir, lvs
-- continuous integration (bash .ci/run) passed on commit `f08cdaa`
-  (4 passed, 0 failed, 29 minutes at 4 threads); later commits change
-  documents, records, pictures and open items only
+  fill, final database and GDS; own checks on its final netlist pass (scan
+  shift through all 8 chains, X check, floorplan check at 48.00%)
+- outline B, whole sign-off (run 7), checks that pass: lock, design, size,
+  structure, frozen, equiv, crossings, antenna, placement, grid, bench,
+  parasitics, corners, coverage, power, rtl, constrained, exceptions, sdc,
+  ir, routing, macros, mutants, lvs, goals
+- outline A: detailed routing to 0 violations (run 7, before its antenna
+  rounds)
+- continuous integration (bash .ci/run) passed on commit `aae9027`
+  (4 passed, 0 failed, 24 minutes at 4 threads)
 
 Open (each with its figure in signoff/pending):
 
-- outline B sign-off misses: slack (setup -2.883 ns on the state banks' read
-  address, hold -0.078 ns), electrical (4,358 pins over the slew limit at
-  the slow corner), clocks (port registers up to 1.076 ns from their mean
-  arrival), gatesim (`backpressure` from seed 2, a bench rule stricter than
-  the specification); DRC and the run's verdict had not come in
-- outline A: detailed routing had not finished; fill, GDS, own checks on the
-  final netlist and sign-off not reached
-- no post-route repair (ECO) stage yet; `make signoff` not run end to end
+- outline B sign-off misses: drc (2 npc.2 markers where `and2_0` abuts
+  `o21ai_1`), slack (setup -2.883 ns on the state banks' read address, hold
+  -0.078 ns), electrical (4,358 pins over the slew limit at the slow
+  corner), clocks (port registers up to 1.076 ns from their mean arrival,
+  192.9 ps of clock slew on 2 pins at tt), gatesim (`backpressure` from
+  seed 2, a bench rule stricter than the specification)
+- outline A: antenna rounds, fill, GDS, own checks on the final netlist, pin
+  comparison on final databases and sign-off not reached
+- the post-route repair stage (flow/eco.tcl, `make ... ECO=1`) has not yet
+  routed a repaired database: its last run reported 155,919 violations at
+  30% of its first detailed-route iteration and was stopped; the flow leaves
+  it out by default (runs/signoff_pass.rst, section 5)
+- `make signoff` not run end to end
 - size: 83,138 cells after synthesis against about 40,000 planned
 - four surviving mutants judged unobservable by reading the RTL, not by
   proof (runs/full_pass.rst, section 5)
 - four-state simulation of the RTL: Icarus 13 cannot compile
   `pcc_booth_mult.sv`, so the own X check runs on the gate netlist instead
+- the kit's density rules are not checked
 
 ## Targets and results
 
@@ -75,15 +86,17 @@ figure and the run that measured it.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | B: -2.883 ns signed-off timing; A: -0.488 ns after global route | run 6 |
+| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | B: -2.883 ns signed-off timing; A: -0.488 ns after global route | runs 6, 7 |
 | placed timing of outline A | WNS >= -0.63 ns | +0.036 ns | run 6 |
-| hold, every corner | >= 0 | B: -0.078 ns (ss), -0.044 ns (ff) signed-off timing; A: -0.026 ns (ff) after global route | run 6 |
+| hold, every corner | >= 0 | B: -0.078 ns (ss), -0.044 ns (ff) signed-off timing; A: -0.026 ns (ff) after global route | runs 6, 7 |
 | sustained throughput | <= 8.0 cycles per sample | 8.000 | bench `workload` |
 | starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% (B also on its final database) | run 6 |
 | outline aspect, long side south | near 1.6:1 | 3488 x 2190 um (1.59) | run 6 |
 | pins: south, west, north unchanged in outline B | no pin moved | no pin moved (floorplans); not run on the final databases | runs/own_checks.rst |
 | scan chains | 8, chain 7 on `ring_clk` | 7 x 1490 + 55, all shift on outline B's final netlist | run 6 |
-| static IR drop per rail | <= 3% | B: passes (signoff ir) | run 6 |
+| static IR drop per rail | <= 3% | B: passes (signoff ir) | run 7 |
+| DRC, kit deck | no marker | B: 2 npc.2 markers (3 before fill without decap_12) | run 7 |
+| power at the workload's activity | reported | B: 161.27 mW (signoff power, 4 mW per macro) | run 7 |
 | signals on met1 to met4 | met5 kept free | flow settings held by the floorplan check | CI |
 | cells | about 40,000 | 83,138 synthesized, 93,428 placed (outline A) | run 6 |
 
@@ -125,6 +138,7 @@ unconnected supply. Other targets:
     make synth scan          # synthesis and the frozen scan-inserted netlist
     make place-a place-b     # each outline through placement
     make gds-a gds-b         # clock tree, routing, fill and GDS of each outline
+    make gds-b ECO=1         # the same through the post-route repair stage (not yet usable)
     make own-checks          # scan shift, X check, pin comparison, floorplan checks
     make signoff             # both outlines to GDS, the sign-off command, own checks
     python3 model/gen_cases.py   # regenerate the bench vectors and model figures
