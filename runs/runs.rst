@@ -187,10 +187,19 @@ uncertainty; a dash means the stage did not produce the figure.
      - 3,933 cells changed
    * - 7
      - signoff_pass
-     - detailed route, outline A (antenna rounds running)
+     - detailed route, two antenna rounds and GDS, outline A
      - --
      - --
      - --
      - --
-     - 0 (router)
+     - 0 (router), 0 antenna
+     - --
+   * - 7
+     - signoff_pass
+     - partial sign-off, outline A (no drc, lvs, gatesim)
+     - -0.509
+     - -9.87
+     - -0.014 (ff)
+     - --
+     - --
      - --

@@ -196,6 +196,17 @@ The stage has not yet produced a routed database:
    outline A reported 10,637 at the same point). It was stopped after 13
    minutes, since it was not converging, and the cause is not known.
 
+An experiment then separated the router from the repair: outline B's routed
+database read again, with only the 1,802 nets that carry a wire extension
+point stripped and no repair, gave 2,945 violations after detailed-route
+iteration 0 and 180, 96 and 18 after iterations 1 to 3 (about 15 minutes at
+6 threads, no DRT-1010). Routing a re-read database therefore works; the
+violations of run 3 come from the repair's own changes (3,036 resized and
+773 added cells legalized among locked neighbours whose wires stay, and a
+global route that finished with congestion). Limiting the repair to sizing
+within footprints and to buffers in free sites, or destroying every wire and
+routing from the new guides, are the next candidates; neither has been run.
+
 The stage's detailed route and antenna rounds repeat those of
 flow/drt.tcl; sharing one procedure would change flow/drt.tcl and route both
 outlines again, so it waits for the next change of that stage.
@@ -217,8 +228,55 @@ minutes each) worked on it; the others took seconds. Wire length
 394,694), 732,369 vias. The antenna check then found 176 nets (206 pins)
 over the rule, and the first antenna round inserted 366 diodes and 3
 jumpers, after which detailed routing started again (9,713 violations after
-its iteration 0, 2,203 after iteration 1, 1,855 after iteration 2). The
-state of outline A at the end of this run is given in section 8.
+its iteration 0, 2,203 after iteration 1, 1,855 after iteration 2, 0 after
+iteration 19, about 80 minutes). The second antenna check found 7 nets (13
+pins); 16 diodes, then 0 violations after iteration 5 of the next route, and
+the third check found 0 antenna violations. The whole of flow/drt.tcl took
+about 5 hours 20 minutes at 8 threads.
+
+Fill, final database and GDS (``make gds-a``, ECO=0) followed. Own checks
+on that final netlist, run by hand:
+
+- scan shift: ``scan shift passed: 8 of 8 chains return the pattern at their
+  length``
+- X check: ``X check passed: 0 control outputs unknown in or after reset``
+- floorplan check (``make check-final-a``): ``floorplan check passed``,
+  44.00%, 10,485 registers all on chains
+- pin comparison of the two final databases (``make check-pins``): ``pin
+  comparison passed``, 154 pins in each, 104 south, 20 west, 2 north, 28
+  east. On the final databases the script first failed on the supply pins
+  ``vccd1`` and ``vssd1``, which are the power grid's met5 straps inside
+  the die and not boundary pins; it now names them and leaves them out of
+  the comparison.
+
+A partial sign-off of outline A followed (``signoff run signoff/pcc.toml
+--only slack,clocks,electrical,antenna,placement,routing,grid,ir,power -j
+8``, its own --out); it is no sign-off, and drc, lvs, gatesim and the
+function checks were left out. As the command printed it::
+
+    PASS  grid         7 of 7 items passed, 169 s
+    PASS  placement    4 of 4 items passed, 224 s
+    PASS  antenna      1 of 1 items passed, 426 s
+    PASS  power        4 of 4 items passed, 551 s
+    FAIL  electrical   7 of 19 items passed, 603 s
+            fail slew/func/ss_100C_1v60: 5409 pins over; worst _095157_/A 4.756 ns (at most 0.5), _095062_/A 4.756 ns (at most 0.5)
+            fail capacitance/func/ss_100C_1v60: 10 pins over; worst _115660_/Y 473.8 fF (at most 209.7), _133837_/Y 448.1 fF (at most 360.7)
+            fail slew/func/tt_025C_1v80: 351 pins over; worst _095157_/A 3.327 ns (at most 0.5), _095062_/A 3.327 ns (at most 0.5)
+            fail slew/func/ff_n40C_1v95: 181 pins over; worst gain2275/A 2.353 ns (at most 0.5), gain2272/A 2.352 ns (at most 0.5)
+    FAIL  slack        39 of 42 items passed, 604 s
+            fail setup/func/ss_100C_1v60: -0.50945 ns (at least 0), u_forward.u_kalman.u_m1.p[29]_reg/Q to u_forward.u_kalman.st_wdata[7]_reg/D; 46 of 21484 endpoints miss, by 9.874 ns in all
+            fail hold/func/ff_n40C_1v95: -0.014027 ns (at least 0), soft_data[13] to u_sequencer.soft_word[13]_reg/D; 16 of 21475 endpoints miss, by 0.1246 ns in all
+    PASS  ir           2 of 2 items passed, 740 s
+    FAIL  clocks       12 of 16 items passed, 838 s
+            fail port_skew/func/ss_100C_1v60/clk: 1.0927 ns (at most 0.5), u_sequencer.wr_addr[3]_reg/CLK at 6.582, mean 7.674; 131 of 179 port registers over
+            fail slew/func/tt_025C_1v80: 153.48 ps (at most 150), u_sequencer.sm_running_reg/CLK; 4 of 10485 pins over
+            fail port_skew/func/tt_025C_1v80/clk: 0.54216 ns (at most 0.5), u_sequencer.wr_addr[3]_reg/CLK at 3.718, mean 4.26; 24 of 179 port registers over
+
+The shift mode gave the same electrical and hold lines. The routing check
+had not finished when this record was written. Setup at the slow corner,
+-0.509 ns, is close to the -0.488 ns of global route; the slews of up to
+4.8 ns at ss are new since global route (1 slew miss there) and have not
+been traced; the antenna diodes of the three rounds are one candidate.
 
 7 Continuous integration
 ========================
@@ -233,9 +291,8 @@ placement.
 8 Not run
 =========
 
-- Outline A: the antenna rounds, fill, GDS, own checks on its final netlist
-  and its sign-off had not finished when this record was written; the pin
-  comparison of the two outlines was not run on final databases.
+- Outline A: the whole ``signoff run signoff/pcc.toml`` has not run (its
+  DRC alone takes about an hour); section 6 gives a partial run.
 - ``make signoff`` has not been run end to end.
 - The post-route repair stage has not routed a repaired database, so its
   effect on slack, slew, port skew and clock slew is not measured.

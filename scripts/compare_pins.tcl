@@ -77,6 +77,12 @@ proc pin_table {block label} {
   set table [dict create]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
+    # Supply pins are the power grid's met5 straps inside the die, which the
+    # narrower outline cuts shorter; they are counted, not compared.
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      puts "note  $label $name is a supply pin on the grid, not compared"
+      continue
+    }
     set shapes {}
     set edge ""
     foreach bpin [$bterm getBPins] {

@@ -9,16 +9,13 @@ block's soft symbols. It is built in sky130hd at 80 MHz, as one flat block
 with ten SRAM macros, implemented in two outlines (`pcc` and `pcc_narrow`)
 from one frozen scan-inserted netlist.
 
-![Outline A after placement: frame banks in two rows at the north-west, soft-symbol and state banks to the south and east, standard cells in grey](doc/images/placement_a.png)
+![Outline A after detailed routing and fill: frame banks in two rows at the north-west, soft-symbol and state banks to the south and east, signal wires on met1 to met4](doc/images/final_a.png)
 
-Outline A after placement (run 6), 3488 x 2190 um.
+Outline A after detailed routing and fill (run 7), 3488 x 2190 um.
 
-![Outline B after detailed routing: the same macro placement with the east edge moved in, signal wires on met1 to met4](doc/images/final_b.png)
-
-Outline B after detailed routing and fill (run 6; run 7 filled it again
-without `decap_12`, which the picture does not show), 3199 x 2190 um. The
-pictures are written by flow/place.tcl and flow/finish.tcl and scaled to 720
-pixels with ImageMagick (doc/images also holds outline B's placement).
+The picture is written by flow/finish.tcl and scaled to 720 pixels with
+ImageMagick; doc/images also holds outline B after routing
+(final_b.png, 3199 x 2190 um) and the placements of both outlines.
 
 ## Status
 
@@ -29,8 +26,9 @@ frozen; the figures of run 7 were taken at commit `aae9027` and the commits
 after it, which change the repair stage's default, records and documents.
 The design is **not signed off**. Outline B has a GDS and a whole `signoff
 run` (SIGNOFF FAIL: DRC, with slack, clocks, electrical and gatesim open).
-Outline A has a detailed route with 0 violations; its antenna rounds, GDS
-and sign-off had not finished.
+Outline A has a detailed route with 0 violations and 0 antenna violations,
+a GDS and own checks that pass; its whole sign-off has not run (a partial
+run is in runs/signoff_pass.rst, section 6).
 
 Closed:
 
@@ -52,8 +50,11 @@ Closed:
   structure, frozen, equiv, crossings, antenna, placement, grid, bench,
   parasitics, corners, coverage, power, rtl, constrained, exceptions, sdc,
   ir, routing, macros, mutants, lvs, goals
-- outline A: detailed routing to 0 violations (run 7, before its antenna
-  rounds)
+- outline A: detailed routing to 0 violations and 0 antenna violations
+  after two antenna rounds, fill, final database and GDS (run 7); own checks
+  on its final netlist pass (scan shift through all 8 chains, X check,
+  floorplan check at 44.00%), and the pin comparison of the two final
+  databases passes
 - continuous integration (bash .ci/run) passed on commit `aae9027`
   (4 passed, 0 failed, 24 minutes at 4 threads)
 
@@ -65,8 +66,9 @@ Open (each with its figure in signoff/pending):
   corner), clocks (port registers up to 1.076 ns from their mean arrival,
   192.9 ps of clock slew on 2 pins at tt), gatesim (`backpressure` from
   seed 2, a bench rule stricter than the specification)
-- outline A: antenna rounds, fill, GDS, own checks on the final netlist, pin
-  comparison on final databases and sign-off not reached
+- outline A: its whole `signoff run` has not run; only a partial run of
+  the timing, electrical, clock, antenna, placement, routing, grid, IR and
+  power checks (runs/signoff_pass.rst, section 6)
 - the post-route repair stage (flow/eco.tcl, `make ... ECO=1`) has not yet
   routed a repaired database: its last run reported 155,919 violations at
   30% of its first detailed-route iteration and was stopped; the flow leaves
@@ -86,15 +88,15 @@ figure and the run that measured it.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | B: -2.883 ns signed-off timing; A: -0.488 ns after global route | runs 6, 7 |
+| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | B: -2.883 ns (whole sign-off); A: -0.509 ns (partial sign-off) | run 7 |
 | placed timing of outline A | WNS >= -0.63 ns | +0.036 ns | run 6 |
-| hold, every corner | >= 0 | B: -0.078 ns (ss), -0.044 ns (ff) signed-off timing; A: -0.026 ns (ff) after global route | runs 6, 7 |
+| hold, every corner | >= 0 | B: -0.078 ns (ss), -0.044 ns (ff) (whole sign-off); A: -0.014 ns (ff) (partial sign-off) | run 7 |
 | sustained throughput | <= 8.0 cycles per sample | 8.000 | bench `workload` |
 | starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% (B also on its final database) | run 6 |
 | outline aspect, long side south | near 1.6:1 | 3488 x 2190 um (1.59) | run 6 |
-| pins: south, west, north unchanged in outline B | no pin moved | no pin moved (floorplans); not run on the final databases | runs/own_checks.rst |
-| scan chains | 8, chain 7 on `ring_clk` | 7 x 1490 + 55, all shift on outline B's final netlist | run 6 |
-| static IR drop per rail | <= 3% | B: passes (signoff ir) | run 7 |
+| pins: south, west, north unchanged in outline B | no pin moved | no pin moved, east order kept (final databases; supply pins not compared) | run 7 |
+| scan chains | 8, chain 7 on `ring_clk` | 7 x 1490 + 55, all shift on both final netlists | run 7 |
+| static IR drop per rail | <= 3% | A and B: pass (signoff ir) | run 7 |
 | DRC, kit deck | no marker | B: 2 npc.2 markers (3 before fill without decap_12) | run 7 |
 | power at the workload's activity | reported | B: 161.27 mW (signoff power, 4 mW per macro) | run 7 |
 | signals on met1 to met4 | met5 kept free | flow settings held by the floorplan check | CI |
