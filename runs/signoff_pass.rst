@@ -271,9 +271,10 @@ function checks were left out. As the command printed it::
             fail port_skew/func/ss_100C_1v60/clk: 1.0927 ns (at most 0.5), u_sequencer.wr_addr[3]_reg/CLK at 6.582, mean 7.674; 131 of 179 port registers over
             fail slew/func/tt_025C_1v80: 153.48 ps (at most 150), u_sequencer.sm_running_reg/CLK; 4 of 10485 pins over
             fail port_skew/func/tt_025C_1v80/clk: 0.54216 ns (at most 0.5), u_sequencer.wr_addr[3]_reg/CLK at 3.718, mean 4.26; 24 of 179 port registers over
+    PASS  routing      5 of 5 items passed, 1004 s
+    SIGNOFF FAIL pcc (not signed off): 6 passed; failed: slack, clocks, electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, drc, lvs, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-The shift mode gave the same electrical and hold lines. The routing check
-had not finished when this record was written. Setup at the slow corner,
+The shift mode gave the same electrical and hold lines. Setup at the slow corner,
 -0.509 ns, is close to the -0.488 ns of global route; the slews of up to
 4.8 ns at ss are new since global route (1 slew miss there) and have not
 been traced; the antenna diodes of the three rounds are one candidate.

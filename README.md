@@ -66,9 +66,11 @@ Open (each with its figure in signoff/pending):
   corner), clocks (port registers up to 1.076 ns from their mean arrival,
   192.9 ps of clock slew on 2 pins at tt), gatesim (`backpressure` from
   seed 2, a bench rule stricter than the specification)
-- outline A: its whole `signoff run` has not run; only a partial run of
-  the timing, electrical, clock, antenna, placement, routing, grid, IR and
-  power checks (runs/signoff_pass.rst, section 6)
+- outline A: its whole `signoff run` has not run; a partial run passes
+  antenna, placement, routing, grid, IR and power and misses slack (setup
+  -0.509 ns, fast hold -0.014 ns), electrical (5,409 slew misses at the slow
+  corner) and clocks (port registers up to 1.093 ns from their mean
+  arrival) (runs/signoff_pass.rst, section 6)
 - the post-route repair stage (flow/eco.tcl, `make ... ECO=1`) has not yet
   routed a repaired database: its last run reported 155,919 violations at
   30% of its first detailed-route iteration and was stopped; the flow leaves
