@@ -203,3 +203,12 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - --
      - --
+   * - 8
+     - signoff_a
+     - whole sign-off, outline A (SIGNOFF FAIL)
+     - -0.509
+     - -9.87
+     - -0.014 (ff)
+     - --
+     - 3 (npc.2, kit deck)
+     - 901,492 um2 of cells

@@ -19,16 +19,17 @@ ImageMagick; doc/images also holds outline B after routing
 
 ## Status
 
-Figures below come from the runs recorded in runs/. Runs 6 and 7
-(runs/full_pass.rst, runs/signoff_pass.rst) ran the flow of this checkout on
-the RTL of commit `28526ab`, which is the RTL of this checkout and is
-frozen; the figures of run 7 were taken at commit `aae9027` and the commits
-after it, which change the repair stage's default, records and documents.
+Figures below come from the runs recorded in runs/. Runs 6 to 8
+(runs/full_pass.rst, runs/signoff_pass.rst, runs/signoff_a.rst) ran the flow
+of this checkout on the RTL of commit `28526ab`, which is the RTL of this
+checkout and is frozen; the figures of run 7 were taken at commit `aae9027`
+and the commits after it, and the whole sign-off of outline A (run 8) at
+commit `31a20c4`, on the layout of run 7.
 The design is **not signed off**. Outline B has a GDS and a whole `signoff
 run` (SIGNOFF FAIL: DRC, with slack, clocks, electrical and gatesim open).
-Outline A has a detailed route with 0 violations and 0 antenna violations,
-a GDS and own checks that pass; its whole sign-off has not run (a partial
-run is in runs/signoff_pass.rst, section 6).
+Outline A has a GDS, own checks that pass and a whole `signoff run` (run 8,
+runs/signoff_a.rst: SIGNOFF FAIL, 24 checks pass; drc, slack, clocks,
+electrical and gatesim fail).
 
 Closed:
 
@@ -66,11 +67,12 @@ Open (each with its figure in signoff/pending):
   corner), clocks (port registers up to 1.076 ns from their mean arrival,
   192.9 ps of clock slew on 2 pins at tt), gatesim (`backpressure` from
   seed 2, a bench rule stricter than the specification)
-- outline A: its whole `signoff run` has not run; a partial run passes
-  antenna, placement, routing, grid, IR and power and misses slack (setup
-  -0.509 ns, fast hold -0.014 ns), electrical (5,409 slew misses at the slow
-  corner) and clocks (port registers up to 1.093 ns from their mean
-  arrival) (runs/signoff_pass.rst, section 6)
+- outline A sign-off misses (whole run, run 8, runs/signoff_a.rst): drc (3
+  npc.2 markers, each an `and2_0` abutting a listed cell), slack (setup
+  -0.509 ns in the Kalman filter's multiplier, fast hold -0.014 ns on the
+  soft-symbol inputs), electrical (5,409 slew misses at the slow corner),
+  clocks (port registers up to 1.093 ns from their mean arrival, 153.5 ps of
+  clock slew on 4 pins at tt), gatesim (`backpressure` from seed 2)
 - the post-route repair stage (flow/eco.tcl, `make ... ECO=1`) has not yet
   routed a repaired database: its last run reported 155,919 violations at
   30% of its first detailed-route iteration and was stopped; the flow leaves
@@ -90,17 +92,17 @@ figure and the run that measured it.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | B: -2.883 ns (whole sign-off); A: -0.509 ns (partial sign-off) | run 7 |
+| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | B: -2.883 ns (run 7); A: -0.509 ns (run 8), whole sign-off | runs 7, 8 |
 | placed timing of outline A | WNS >= -0.63 ns | +0.036 ns | run 6 |
-| hold, every corner | >= 0 | B: -0.078 ns (ss), -0.044 ns (ff) (whole sign-off); A: -0.014 ns (ff) (partial sign-off) | run 7 |
+| hold, every corner | >= 0 | B: -0.078 ns (ss), -0.044 ns (ff) (run 7); A: -0.014 ns (ff) (run 8), whole sign-off | runs 7, 8 |
 | sustained throughput | <= 8.0 cycles per sample | 8.000 | bench `workload` |
 | starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% (B also on its final database) | run 6 |
 | outline aspect, long side south | near 1.6:1 | 3488 x 2190 um (1.59) | run 6 |
 | pins: south, west, north unchanged in outline B | no pin moved | no pin moved, east order kept (final databases; supply pins not compared) | run 7 |
 | scan chains | 8, chain 7 on `ring_clk` | 7 x 1490 + 55, all shift on both final netlists | run 7 |
 | static IR drop per rail | <= 3% | A and B: pass (signoff ir) | run 7 |
-| DRC, kit deck | no marker | B: 2 npc.2 markers (3 before fill without decap_12) | run 7 |
-| power at the workload's activity | reported | B: 161.27 mW (signoff power, 4 mW per macro) | run 7 |
+| DRC, kit deck | no marker | B: 2 npc.2 markers (run 7); A: 3 npc.2 markers (run 8) | runs 7, 8 |
+| power at the workload's activity | reported | B: 161.27 mW (run 7); A: 162.3 mW (run 8) (signoff power, 4 mW per macro) | runs 7, 8 |
 | signals on met1 to met4 | met5 kept free | flow settings held by the floorplan check | CI |
 | cells | about 40,000 | 83,138 synthesized, 93,428 placed (outline A) | run 6 |
 
