@@ -92,6 +92,7 @@ $(eval $(call stamp,place,flow/place.tcl $(COMMON) $(SETTINGS) $(SDC_DEPS),$(SDC
 $(eval $(call stamp,cts,flow/cts.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,grt,flow/grt.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,drt,flow/drt.tcl $(COMMON) $(SETTINGS)))
+$(eval $(call stamp,extract,flow/extract.tcl $(COMMON)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/npc_pairs.py $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,finish,flow/finish.tcl $(COMMON),$(FINISH_FROM)))
 $(eval $(call stamp,gds,flow/gds.py))
@@ -170,7 +171,13 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb $(STAMP_DIR)/drt.sha
 	$(STAGE_ENV) OUT_DIR=$(@D) $(OPENROAD) flow/drt.tcl > $(LOG_DIR)/drt_$*.log 2>&1 \
 	  || { tail -n 30 $(LOG_DIR)/drt_$*.log; exit 1; }
 
-$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb $(STAMP_DIR)/eco.sha $(VIEW_DIR)/npc_pairs.txt
+# Extraction of the routed wires for the repair stage, in a session of its
+# own that leaves the database as it is
+$(BUILD)/%/5_2_route_slow.spef: $(BUILD)/%/5_2_route.odb $(STAMP_DIR)/extract.sha
+	$(STAGE_ENV) OUT_DIR=$(@D) $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/extract_$*.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/extract_$*.log; exit 1; }
+
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route_slow.spef $(STAMP_DIR)/eco.sha $(VIEW_DIR)/npc_pairs.txt
 	$(STAGE_ENV) OUT_DIR=$(@D) SDC_FILES="$(SDC_FILES)" $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco_$*.log 2>&1 \
 	  || { tail -n 30 $(LOG_DIR)/eco_$*.log; exit 1; }
 

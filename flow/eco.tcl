@@ -2,10 +2,11 @@
 # eco.tcl : repair on the routed database, with extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The routed wires are extracted with the kit's rules (maximum for the slow
-# corner, minimum for the fast one). The clock fixes come first: port
-# registers that the tree clocks early get a delay cell on their clock pin,
-# and late ones move up their leaf wire (flow/eco_clock.tcl). Then slew,
+# The routed wires' parasitics come from flow/extract.tcl. Runs of buffers on
+# failing setup paths are removed and their nets buffered again. The clock
+# fixes come next: port registers that the tree clocks early get a delay cell
+# on their clock pin, and late ones move up their leaf wire
+# (flow/eco_clock.tcl). Then slew,
 # capacitance, setup and hold are repaired. Cells that repair did not add or
 # change are locked while the new ones are legalized, abutted pairs that
 # break the kit's npc.2 rule are pulled apart, and only the nets whose pins
@@ -25,13 +26,11 @@ read_corner_views
 read_db $out_dir/5_2_route.odb
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-foreach sdc $::env(SDC_FILES) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
 set_wire_values
 set_dont_use $dont_use_cells
+# and2_0 is the right-hand cell of 34 of the kit's 36 abutted pairs that
+# break npc.2 (flow/npc_pairs.py); repair does not choose it.
+set_dont_use sky130_fd_sc_hd__and2_0
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -47,17 +46,13 @@ proc note {text} {
 # Extraction
 # ----------------------------------------------------------------------------
 
-# The kit's extraction rules; the via resistances are the technology LEF's.
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-proc extract_corners {} {
-  global rules_dir out_dir
-  foreach {corner rules} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $out_dir/eco_$corner.spef
-  }
+# Parasitics of the routed wires come from flow/extract.tcl, which runs in a
+# session of its own: extraction reorders every net's wire, and the detailed
+# router read the reordered wires of untouched nets as shorts.
+proc read_extracted {} {
+  global out_dir
   foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/eco_$corner.spef
+    read_spef -corner $corner $out_dir/5_2_route_$corner.spef
   }
 }
 
@@ -67,7 +62,18 @@ proc report_electrical {title} {
   note [format "  %s: %d pins over their slew limit, %d over their capacitance limit" $title $slew $cap]
 }
 
-extract_corners
+read_extracted
+
+# The SDC is read once the wires are extracted: its port budgets count from
+# the register nearest the mean clock arrival, which is chosen as it is read.
+# Read before extraction, that choice left fast-corner hold on the soft-symbol
+# inputs 29 ps better here than in sign-off (outline A).
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
 report_corner_slack $summary "routed, extracted"
 report_electrical "routed, extracted"
 
@@ -131,8 +137,105 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+# ----------------------------------------------------------------------------
+# Buffer chains on failing setup paths
+# ----------------------------------------------------------------------------
+
+# Placement-stage repair left runs of up to 53 single buffers about 15 um
+# apart on long nets (outline B: the state bank's read-address bits, 200 ps a
+# buffer, about 10 ns a bit). The data part of every failing path at the slow
+# corner is walked from its endpoint back to its startpoint, and each run of
+# three or more buffers in a row is removed. Clock paths are not walked.
+proc failing_chains {min_length} {
+  set chains {}
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+              -group_path_count 1000 -endpoint_path_count 1]
+  foreach path_end $ends {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set run {}
+    foreach pin [[$path_end path] pins] {
+      if {[get_full_name $pin] eq $start} {
+        break
+      }
+      set inst [$pin instance]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set ref [get_property $inst ref_name]
+      if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} $ref]} {
+        if {[get_property $pin direction] eq "output"} {
+          lappend run [get_full_name $inst]
+        }
+      } else {
+        if {[llength $run] >= $min_length} {
+          lappend chains $run
+        }
+        set run {}
+      }
+    }
+    if {[llength $run] >= $min_length} {
+      lappend chains $run
+    }
+  }
+  return [list [llength $ends] $chains]
+}
+
+lassign [failing_chains 3] failing_ends chains
+set chain_buffers [dict create]
+set chain_nets [dict create]
+foreach chain $chains {
+  foreach name $chain {
+    dict set chain_buffers $name 1
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set chain_nets [$net getName] 1
+      }
+    }
+  }
+}
+note [format "  buffer chains: %d failing endpoints at the slow corner, %d runs of 3 or more buffers, %d buffers" \
+  $failing_ends [llength $chains] [dict size $chain_buffers]]
+
+# The buffers go before the incremental global route starts: removed under
+# it, the router stops on the merged nets' loads (GRT-0703).
+if {[dict size $chain_buffers] > 0} {
+  remove_buffers {*}[dict keys $chain_buffers]
+}
+
 remove_fillers
 global_route -start_incremental
+
+# Each merged net is made again as a new net, which the router then routes
+# from scratch; a net whose pins changed before the incremental start would
+# keep its old route.
+set merged 0
+foreach name [dict keys $chain_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set fresh [odb::dbNet_create $block ${name}_eco]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  incr merged
+}
+if {$merged > 0} {
+  # The merged nets have no wires: they are buffered again on placement
+  # estimates, and the routed nets then take their extracted values back.
+  note [format "  %d merged nets made again" $merged]
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer"
+  read_extracted
+  report_corner_slack $summary "after chain removal, extracted and estimated"
+}
 
 # ----------------------------------------------------------------------------
 # Clock fixes
@@ -286,6 +389,8 @@ note [format "  %d cells added, resized, moved or turned; nets with changed pins
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $out_dir/eco_congestion.rpt
 global_connect
+write_guides $out_dir/eco_route.guide
+write_db $out_dir/5_3_eco_grt.odb
 
 # ----------------------------------------------------------------------------
 # Detailed route of the changed nets, antenna rounds
@@ -313,7 +418,15 @@ write_db $out_dir/5_3_eco.odb
 # Figures after the repair, on wires extracted again
 # ----------------------------------------------------------------------------
 
-extract_corners
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+define_process_corner -ext_model_index 0 X
+foreach {corner rules} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $out_dir/eco_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/eco_$corner.spef
+}
 report_corner_slack $summary "after repair, extracted"
 report_electrical "after repair, extracted"
 

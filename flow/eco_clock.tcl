@@ -120,30 +120,46 @@ dict for {clock pins} $clock_latencies {
 note [format "  port registers: %d; early groups %d, late %d (window %.2f ns at the slow corner)" \
   $port_count [dict size $early_groups] [llength $late_pins] $port_window_ns]
 
-# Early port registers: one delay cell per leaf net, beside its loads
-set index 0
+# Early port registers: delay cells beside their loads, at most three
+# registers a cell. A clkdlybuf4s50_2 reaches the 150 ps clock slew limit at
+# the typical corner with about 25 fF on its output.
+set max_delay_loads 3
+set split_groups [dict create]
 dict for {net_name members} $early_groups {
-  set pins {}
-  set sum 0.0
-  set x 0.0
-  set y 0.0
-  foreach member $members {
+  set members [lsort -real -index 2 [lmap member $members {
     lassign $member iterm offset
-    set inst [$iterm getInst]
-    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set sum [expr {$sum + $offset}]
-    lassign [$inst getLocation] ix iy
-    set x [expr {$x + $ix / 1000.0}]
-    set y [expr {$y + $iy / 1000.0}]
+    list $iterm $offset [lindex [[$iterm getInst] getLocation] 0]
+  }]]
+  for {set first 0} {$first < [llength $members]} {incr first $max_delay_loads} {
+    dict lappend split_groups $net_name [lrange $members $first [expr {$first + $max_delay_loads - 1}]]
   }
-  set n [llength $members]
-  set early [expr {-$sum / $n}]
-  set cell [eco_delay_cell $early]
-  insert_buffer -net $net_name -load_pins $pins -buffer_cell $cell \
-    -location [list [expr {$x / $n}] [expr {$y / $n}]] \
-    -buffer_name eco_port_delay_$index -net_name eco_port_clock_$index
-  note [format "    %s: %d port registers %.3f ns early, %s" $net_name $n $early $cell]
-  incr index
+}
+
+set index 0
+foreach {net_name chunks} $split_groups {
+  foreach members $chunks {
+    set pins {}
+    set sum 0.0
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      lassign $member iterm offset
+      set inst [$iterm getInst]
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set sum [expr {$sum + $offset}]
+      lassign [$inst getLocation] ix iy
+      set x [expr {$x + $ix / 1000.0}]
+      set y [expr {$y + $iy / 1000.0}]
+    }
+    set n [llength $members]
+    set early [expr {-$sum / $n}]
+    set cell [eco_delay_cell $early]
+    insert_buffer -net $net_name -load_pins $pins -buffer_cell $cell \
+      -location [list [expr {$x / $n}] [expr {$y / $n}]] \
+      -buffer_name eco_port_delay_$index -net_name eco_port_clock_$index
+    note [format "    %s: %d port registers %.3f ns early, %s" $net_name $n $early $cell]
+    incr index
+  }
 }
 
 # Late port registers: up past repair buffers on the leaf wire while that
