@@ -212,3 +212,21 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 3 (npc.2, kit deck)
      - 901,492 um2 of cells
+   * - 8
+     - signoff_a
+     - post-route repair, outline B (detailed route running)
+     - -0.050 (before route)
+     - -0.06 (before route)
+     - --
+     - --
+     - 24 to 56 from iteration 15 to 25
+     - 3,743 cells changed
+   * - 8
+     - signoff_a
+     - post-route repair, outline A (stopped in detailed route)
+     - -0.497 (before route)
+     - -5.60 (before route)
+     - --
+     - --
+     - 6,110 at iteration 7
+     - 3,999 cells changed

@@ -116,3 +116,136 @@ The worst slew, 4.756 ns at ``_095157_/A``, is on ``net9217``: a
 510 um to its north, and the extracted net holds 796 fF and 7.3 kOhm, which
 is several times the wire of a direct route. The net runs from below the
 frame banks' lower row into the read channel between the rows.
+
+3 Post-route repair stage
+=========================
+
+Three causes kept the stage of run 7 (runs/signoff_pass.rst, section 5) from
+routing a repaired database, or from repairing what sign-off reads. Each was
+found on outline B and fixed in flow/eco.tcl, flow/eco_clock.tcl and the new
+flow/extract.tcl.
+
+Extraction inside the repair session. The first detailed-route iteration of
+run 7's third attempt reported 155,919 violations at 30%; run again from the
+saved pre-route database with one iteration (``detailed_route
+-droute_end_iter 1``), it ended at 617,114, of which the first 10,000 shorts
+in the report were 7,482 between two nets that the repair had not touched
+(their wires are the routed ones of run 7, which were clean). Extraction
+reorders the wire of every net in the database (``net2555``: 51 wire
+operations before ``extract_parasitics``, 21 after, with the same segments).
+How the detailed router then reads the reordered wires was not traced. The
+routed
+database of run 7, re-read without extraction and with 1,802 nets stripped,
+had routed to 18 violations in 4 iterations. flow/extract.tcl now writes the
+two SPEF files in a session of its own, which never writes the database,
+and the repair stage reads them. With that change alone the first iteration
+on outline B ended at 39,749 violations (a full route of outline B ended its
+first iteration at 47,637), and the iterations after it converged.
+
+Buffer runs. Outline B's 28 failing endpoints at the slow corner are the
+state banks' read-address bits, each through a run of about 50 buffers some
+15 um apart (``wire3372`` to ``wire3420`` for ``addr1[6]``, 200 ps each).
+The placement-stage repair put repeaters over ``u_state1``, and legalization
+packed them into the read channel below it. The stage now walks the data part
+of every failing path and removes each run of three or more buffers before
+the incremental global route starts (removed under it, ``remove_buffers``
+stopped with GRT-0703). Each merged net is then made again as a new net, so
+that the incremental router routes it (a net whose pins changed before the
+start kept its old guides), and it is buffered again on placement estimates.
+
+.. list-table:: Buffer runs removed
+   :header-rows: 1
+
+   * - outline
+     - failing endpoints
+     - runs
+     - buffers removed
+     - slow setup WNS before / after (ns)
+   * - B
+     - 28
+     - 43
+     - 1,105
+     - -2.883 / -0.050
+   * - A
+     - 46
+     - 39
+     - 418
+     - -0.509 / -0.497
+
+The figures after removal are on extracted wires for the untouched nets and
+placement estimates for the rebuffered ones, before the rest of the repair.
+
+Port budgets. The SDC's port budgets count from the register nearest the
+mean clock arrival, which ``at_mean_arrival`` chooses as the SDC is read. The
+stage read the SDC before the parasitics, and its fast-corner hold on
+outline A's soft-symbol inputs read +0.015 ns where sign-off reads -0.014 ns.
+Read after the SPEF, it reads -0.003 ns, and hold repair works to 0.05 ns
+above that.
+
+Two smaller changes: each delay cell for early port registers drives at most
+three registers (a ``clkdlybuf4s50_2`` reaches the 150 ps clock slew limit at
+tt with about 25 fF on its output), and repair does not choose ``and2_0``.
+
+.. list-table:: Detailed route of the repaired databases (flow/eco.tcl, 6 threads)
+   :header-rows: 1
+
+   * - outline
+     - cells changed
+     - nets routed again
+     - violations after iteration 0, 1, 2, 3
+     - state when this record was written
+   * - B
+     - 3,743
+     - 11,565
+     - 39,749, 11,190, 9,841, 2,733
+     - between 24 and 56 from about the 15th iteration to the 26th, still
+       running (no repaired database written)
+   * - A
+     - 3,999
+     - 12,369
+     - 59,311, 24,237, 21,247, 10,766
+     - 6,110 after the 7th iteration, stopped to free the cores
+
+Neither outline has a repaired database yet, so neither has a sign-off of
+the repair, and the Makefile still leaves the stage out (``ECO ?= 0``). The
+router's tail on outline B is the pattern of outline A's first route in run
+7 (one violation held for 14 iterations), and its cause is not known: the
+violation report is written only at the end of the route.
+
+4 Flow changes for the next full run
+====================================
+
+The buffer runs come from the placement stage, so the remedy belongs there;
+the port-register offsets come from the tree, and the slew misses from a
+repair that ran on estimates below the extracted wires. These changes are
+on the branch ``next`` (commit ``3a50852``) together with an RTL change for
+the ``backpressure`` miss. They were run in a build folder of their own on
+outline B through the clock tree, with global routing of both outlines
+still running when this record was written, and not to detailed routing or
+sign-off:
+
+- RTL: P2(k) now waits until the last sample of P1(k) has been transferred
+  at the ``canc_*`` port (rtl/pcc_sequencer.sv, ``p1_end_count``), and the
+  interface specification, section 4, says so. RTL bench on that change:
+  ``backpressure`` passes from seeds 1 to 20 (the frozen RTL fails from
+  seeds 2, 4, 16 and 18), the nominal run's 50 pass starts are unchanged,
+  and bench, coverage (99.41% of lines, 99.14% of branches) and mutants
+  pass in ``signoff run --only bench,coverage,mutants``. Gate-level
+  simulation has not run on it.
+- Synthesis and repair do not use ``and2_0`` (34 of the kit's 36 npc.2
+  pairs); the new netlist has 83,063 cells and no ``and2_0``.
+- Placement: after the second repair, buffer runs on failing paths are
+  removed and their nets buffered again (the same procedure as the repair
+  stage, now in flow/common.tcl). Outline B: 805 buffers in 39 runs on 17
+  failing endpoints, placed WNS -3.723 ns to +0.024 ns (TNS 0), 93,497
+  cells. The placement's congestion estimate rose from 2 to 316 tracks of
+  overflow, in 174 gcells south of ``u_soft0`` where the soft-symbol pins
+  enter; global routing has to show whether it stays.
+- Clock tree: the port-register step of the repair stage
+  (flow/eco_clock.tcl) runs after the tree is built, before timing repair.
+  Outline B after repair at the clock-tree stage: setup +0.040 ns, hold
+  +0.149 ns (ss) and +0.029 ns (ff), on placement estimates.
+- Global route: repair_design with 20% slew and capacitance margins, since
+  the extracted wires of outline B read 5 to 13% above the global-route
+  estimate on nets of 10 fF and more (median of 34,000 nets) and up to 27%
+  at the 90th percentile.

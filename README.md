@@ -56,8 +56,8 @@ Closed:
   on its final netlist pass (scan shift through all 8 chains, X check,
   floorplan check at 44.00%), and the pin comparison of the two final
   databases passes
-- continuous integration (bash .ci/run) passed on commit `aae9027`
-  (4 passed, 0 failed, 24 minutes at 4 threads)
+- continuous integration (bash .ci/run) passed on commit `54e8d91`
+  (4 passed, 0 failed, 23 minutes at 4 threads, clean clone, empty HOME)
 
 Open (each with its figure in signoff/pending):
 
@@ -74,9 +74,21 @@ Open (each with its figure in signoff/pending):
   clocks (port registers up to 1.093 ns from their mean arrival, 153.5 ps of
   clock slew on 4 pins at tt), gatesim (`backpressure` from seed 2)
 - the post-route repair stage (flow/eco.tcl, `make ... ECO=1`) has not yet
-  routed a repaired database: its last run reported 155,919 violations at
-  30% of its first detailed-route iteration and was stopped; the flow leaves
-  it out by default (runs/signoff_pass.rst, section 5)
+  written a repaired database: on outline B its detailed route fell from
+  39,749 violations after the first iteration to between 24 and 56 from
+  about the 15th iteration on and was still running; on outline A it was at
+  6,110 after 7 iterations and was stopped (runs/signoff_a.rst, section 3).
+  Three causes of its earlier failures are fixed: extraction inside the
+  session (now flow/extract.tcl, a session of its own), buffer runs on the
+  failing paths (removed, outline B -2.883 to -0.050 ns before routing),
+  and the SDC read before the parasitics. The flow leaves the stage out by
+  default
+- the flow changes for the next full run (buffer runs removed at
+  placement, port registers balanced at the clock tree, repair margins at
+  global route, no `and2_0`) and the RTL change for `backpressure` are on
+  the branch `next`, run to the clock tree of outline B (placed WNS +0.024
+  ns, after the tree +0.040 ns) and not yet to sign-off
+  (runs/signoff_a.rst, section 4)
 - `make signoff` not run end to end
 - size: 83,138 cells after synthesis against about 40,000 planned
 - four surviving mutants judged unobservable by reading the RTL, not by
@@ -144,7 +156,7 @@ unconnected supply. Other targets:
     make synth scan          # synthesis and the frozen scan-inserted netlist
     make place-a place-b     # each outline through placement
     make gds-a gds-b         # clock tree, routing, fill and GDS of each outline
-    make gds-b ECO=1         # the same through the post-route repair stage (not yet usable)
+    make gds-b ECO=1         # the same through the post-route repair stage (has not yet routed)
     make own-checks          # scan shift, X check, pin comparison, floorplan checks
     make signoff             # both outlines to GDS, the sign-off command, own checks
     python3 model/gen_cases.py   # regenerate the bench vectors and model figures
