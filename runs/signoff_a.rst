@@ -198,8 +198,10 @@ tt with about 25 fF on its output), and repair does not choose ``and2_0``.
      - 3,743
      - 11,565
      - 39,749, 11,190, 9,841, 2,733
-     - between 24 and 56 from about the 15th iteration to the 26th, still
-       running (no repaired database written)
+     - between 24 and 56 from about the 15th iteration; the main route
+       ended with 37 shorts, all on three nets of hold buffers placed just
+       below ``u_frame_banks.u_ref2`` and routed through the macro; the
+       first antenna round (593 diodes) was running
    * - A
      - 3,999
      - 12,369
@@ -209,8 +211,10 @@ tt with about 25 fF on its output), and repair does not choose ``and2_0``.
 Neither outline has a repaired database yet, so neither has a sign-off of
 the repair, and the Makefile still leaves the stage out (``ECO ?= 0``). The
 router's tail on outline B is the pattern of outline A's first route in run
-7 (one violation held for 14 iterations), and its cause is not known: the
-violation report is written only at the end of the route.
+7 (one violation held for 14 iterations). The 37 shorts sit where hold repair put
+three buffers between 5 and 12 um below the macro's halo, in a row of cells
+that the router could not pass; the next repair should keep new cells out of
+that band or route those nets' neighbours again.
 
 4 Flow changes for the next full run
 ====================================

@@ -66,7 +66,7 @@ Open (each with its figure in signoff/pending):
   -0.078 ns), electrical (4,358 pins over the slew limit at the slow
   corner), clocks (port registers up to 1.076 ns from their mean arrival,
   192.9 ps of clock slew on 2 pins at tt), gatesim (`backpressure` from
-  seed 2, a bench rule stricter than the specification)
+  seed 2; the RTL change on the branch `next` passes it on the RTL)
 - outline A sign-off misses (whole run, run 8, runs/signoff_a.rst): drc (3
   npc.2 markers, each an `and2_0` abutting a listed cell), slack (setup
   -0.509 ns in the Kalman filter's multiplier, fast hold -0.014 ns on the
@@ -75,9 +75,11 @@ Open (each with its figure in signoff/pending):
   clock slew on 4 pins at tt), gatesim (`backpressure` from seed 2)
 - the post-route repair stage (flow/eco.tcl, `make ... ECO=1`) has not yet
   written a repaired database: on outline B its detailed route fell from
-  39,749 violations after the first iteration to between 24 and 56 from
-  about the 15th iteration on and was still running; on outline A it was at
-  6,110 after 7 iterations and was stopped (runs/signoff_a.rst, section 3).
+  39,749 violations after the first iteration to 37 shorts at the end of the
+  main route (three nets of hold buffers just below `u_frame_banks.u_ref2`,
+  routed through the macro) and was in its first antenna round; on outline
+  A it was at 6,110 after 7 iterations and was stopped (runs/signoff_a.rst,
+  section 3).
   Three causes of its earlier failures are fixed: extraction inside the
   session (now flow/extract.tcl, a session of its own), buffer runs on the
   failing paths (removed, outline B -2.883 to -0.050 ns before routing),
