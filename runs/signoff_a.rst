@@ -212,7 +212,7 @@ Neither outline has a repaired database yet, so neither has a sign-off of
 the repair, and the Makefile still leaves the stage out (``ECO ?= 0``). The
 router's tail on outline B is the pattern of outline A's first route in run
 7 (one violation held for 14 iterations). The 37 shorts sit where hold repair put
-three buffers between 5 and 12 um below the macro's halo, in a row of cells
+three buffers with their lower edges 4.5 to 12.6 um below the macro's halo, among cells
 that the router could not pass; the next repair should keep new cells out of
 that band or route those nets' neighbours again.
 
