@@ -243,8 +243,12 @@ sign-off:
   stage, now in flow/common.tcl). Outline B: 805 buffers in 39 runs on 17
   failing endpoints, placed WNS -3.723 ns to +0.024 ns (TNS 0), 93,497
   cells. The placement's congestion estimate rose from 2 to 316 tracks of
-  overflow, in 174 gcells south of ``u_soft0`` where the soft-symbol pins
-  enter; global routing has to show whether it stays.
+  overflow, in 174 gcells south of ``u_soft0``, and the first global route
+  overflows by 546 tracks in 423 gcells, almost all just below ``u_soft0``:
+  the placement packed the soft-symbol write logic against the macro's
+  write-port pins, where the placement of run 6 had it by the south pins.
+  A soft blockage or a density limit under the soft banks' pin edge is the
+  next change, to be judged at global route.
 - Clock tree: the port-register step of the repair stage
   (flow/eco_clock.tcl) runs after the tree is built, before timing repair.
   Outline B after repair at the clock-tree stage: setup +0.040 ns, hold
