@@ -88,8 +88,9 @@ Open (each with its figure in signoff/pending):
 - the flow changes for the next full run (buffer runs removed at
   placement, port registers balanced at the clock tree, repair margins at
   global route, no `and2_0`) and the RTL change for `backpressure` are on
-  the branch `next`, run to the clock tree of outline B (placed WNS +0.024
-  ns, after the tree +0.040 ns) and not yet to sign-off
+  the branch `next`, run on outline B to a placed WNS of +0.024 ns and
+  +0.040 ns after the tree, but its first global route overflows by 546
+  tracks below `u_soft0`; not yet routed in detail or signed off
   (runs/signoff_a.rst, section 4)
 - `make signoff` not run end to end
 - size: 83,138 cells after synthesis against about 40,000 planned
