@@ -14,8 +14,10 @@ RTL_LIST  := rtl/pcc_pkg.sv $(filter-out rtl/pcc_pkg.sv,$(sort $(wildcard rtl/*.
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(RTL_LIST))
 
 # Post-route repair stage (flow/eco.tcl) between detailed routing and fill.
-# It is left out by default (ECO=0 fills the routed database as it is) until
-# it has routed a repaired database clean; ECO=1 runs it.
+# It is left out by default (ECO=0 fills the routed database as it is): on
+# run 10's routes (run 11) its incremental global route sent the rerouted
+# nets of crowded logic clusters round for millimetres, and the routed
+# results were worse than its input. ECO=1 runs it.
 ECO ?= 0
 FINISH_FROM := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 
@@ -91,9 +93,9 @@ $(eval $(call stamp,global,flow/place.tcl $(COMMON) $(SETTINGS) $(SDC_DEPS),$(GP
 $(eval $(call stamp,place,flow/place.tcl $(COMMON) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/branches.tcl flow/eco_clock.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,grt,flow/grt.tcl flow/branches.tcl flow/eco_clock.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
-$(eval $(call stamp,drt,flow/drt.tcl $(COMMON) $(SETTINGS)))
+$(eval $(call stamp,drt,flow/drt.tcl flow/antenna.tcl $(COMMON) $(SETTINGS)))
 $(eval $(call stamp,extract,flow/extract.tcl $(COMMON)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/npc_pairs.py $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/clock_slew.tcl flow/antenna.tcl flow/npc_pairs.py $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,finish,flow/finish.tcl $(COMMON),$(FINISH_FROM)))
 $(eval $(call stamp,gds,flow/gds.py))
 

@@ -98,14 +98,25 @@ proc failing_buffer_runs {min_length} {
               -group_path_count 1000 -endpoint_path_count 1]
   foreach path_end $ends {
     set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
     set pins [[$path_end path] pins]
-    if {[llength $pins] && [get_full_name [lindex $pins end]] eq $start} {
+    if {[llength $pins] && ([get_full_name [lindex $pins end]] eq $start
+                            || [get_full_name [lindex $pins 0]] eq $end)} {
       set pins [lreverse $pins]
     }
+    # With propagated clocks the path also holds the launch clock's tree
+    # ahead of the startpoint: only the pins after the startpoint are data.
+    # Read from the endpoint back, the first post-route repair stage took
+    # the tree's buffers for a run and removed them (run 11, outline B).
     set run {}
+    set data 0
     foreach pin $pins {
       if {[get_full_name $pin] eq $start} {
         set run {}
+        set data 1
+        continue
+      }
+      if {!$data} {
         continue
       }
       set inst [$pin instance]
@@ -114,8 +125,16 @@ proc failing_buffer_runs {min_length} {
       }
       set name [get_full_name $inst]
       set ref [get_property $inst ref_name]
+      # A buffer that drives a clock net is never taken
+      set clock_driver 0
+      foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+            && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_driver 1
+        }
+      }
       if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} $ref]
-          && ![regexp {^(input|output)[0-9]+$} $name]} {
+          && ![regexp {^(input|output)[0-9]+$} $name] && !$clock_driver} {
         if {[get_property $pin direction] eq "output"} {
           lappend run $name
         }

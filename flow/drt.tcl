@@ -5,8 +5,11 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
 source $flow_dir/settings.tcl
+source $flow_dir/antenna.tcl
 
 set out_dir $::env(OUT_DIR)
+set summary $out_dir/drt_summary.rpt
+file delete $summary
 
 read_kit_views
 read_db $out_dir/5_1_grt.odb
@@ -21,17 +24,7 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
-# Antenna rounds
-# Each round adds diodes at the violating pins and routes again.
-set round 0
-while {[check_antennas -report_file $out_dir/drt_antennas_$round.rpt] > 0 && $round < 3} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
-  global_connect
-  detailed_route \
-    -output_drc $out_dir/drt_violations.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-  incr round
-}
+# Antenna rounds (flow/antenna.tcl)
+antenna_rounds $out_dir drt_antennas $out_dir/drt_violations.rpt
 
 write_db $out_dir/5_2_route.odb

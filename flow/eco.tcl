@@ -16,6 +16,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/settings.tcl
+source $flow_dir/antenna.tcl
 
 set out_dir $::env(OUT_DIR)
 set summary $out_dir/eco_summary.rpt
@@ -121,11 +122,21 @@ proc unreadable_wire {wire} {
   return 0
 }
 
-# The global router keeps the capacity of the global-route stage
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# The incremental global route works among the routed nets' guides, on the
+# full capacity of each layer. With the global-route stage's reductions
+# (0.45, 0.35, 0.10 and 0.10 on met1 to met4) it ended with congestion on
+# run 10's outline B, 50 of the nets it routed again came back 4.6 to
+# 6.3 mm long where they had been 0.1 to 0.3 mm (up to 1.0 pF, slow-corner
+# setup -8.7 ns), and the detailed route kept 10 shorts with an SRAM's
+# obstruction. On the full capacity (run 11, outline B) the detailed route
+# ended clean, but the global route still ended with congestion and 177
+# nets came back over four times their half perimeter (up to 4.2 mm, setup
+# -13.1 ns): the detours come from the crowded logic clusters, not from the
+# reductions, and the stage is not yet fit for make signoff.
+set_global_routing_layer_adjustment met1 0
+set_global_routing_layer_adjustment met2 0
+set_global_routing_layer_adjustment met3 0
+set_global_routing_layer_adjustment met4 0
 # ----------------------------------------------------------------------------
 # Buffer chains on failing setup paths
 # ----------------------------------------------------------------------------
@@ -194,6 +205,7 @@ if {$merged > 0} {
 # ----------------------------------------------------------------------------
 
 source $flow_dir/eco_clock.tcl
+source $flow_dir/clock_slew.tcl
 
 # ----------------------------------------------------------------------------
 # Data repair
@@ -353,16 +365,11 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
-set round 0
-while {[check_antennas -report_file $out_dir/eco_antennas_$round.rpt] > 0 && $round < 3} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
-  global_connect
-  detailed_route \
-    -output_drc $out_dir/eco_violations.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-  incr round
-}
+# Nets left with violations get a new global route (flow/antenna.tcl)
+reroute_violation_nets $out_dir/eco_violations.rpt 2
+
+antenna_rounds $out_dir eco_antennas $out_dir/eco_violations.rpt
+report_detours $changed
 
 write_db $out_dir/5_3_eco.odb
 
