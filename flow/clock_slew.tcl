@@ -63,7 +63,6 @@ note [format "  clock slew: %d register clock pins, %d nets with pins over %.2f 
 # Clusters on each net: a pin joins the first cluster whose first pin lies
 # within the reach, in x and y, up to the cluster size.
 set clock_slew_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
-set slew_index 0
 dict for {net_name members} $slow_pins {
   set clusters {}
   foreach member [lsort -real -decreasing -index 1 $members] {
@@ -87,43 +86,12 @@ dict for {net_name members} $slow_pins {
   set net [$block findNet $net_name]
   foreach cluster $clusters {
     set loads [lindex $cluster 2]
-    set sx 0
-    set sy 0
-    set names {}
-    set worst 0.0
-    foreach member $loads {
-      lassign $member iterm slew
-      lassign [[$iterm getInst] getLocation] x y
-      incr sx $x
-      incr sy $y
-      lappend names [[$iterm getInst] getName]
-      if {$slew > $worst} {
-        set worst $slew
-      }
-    }
-    set count [llength $loads]
-    # Built in the database, as the port-register step builds its late
-    # buffers: insert_buffer after that step's reconnections stops with
-    # EST-0104 (inconsistent parasitics).
-    while {[$block findInst eco_clock_slew_$slew_index] ne "NULL"
-           || [$block findNet eco_clock_slew_net_$slew_index] ne "NULL"} {
-      incr slew_index
-    }
-    set buffer [odb::dbInst_create $block $clock_slew_master eco_clock_slew_$slew_index]
-    $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
-    $buffer setPlacementStatus PLACED
-    set clock_net [odb::dbNet_create $block eco_clock_slew_net_$slew_index]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $clock_net
-    foreach member $loads {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $clock_net
-    }
-    note [format "    eco_clock_slew_%d on %s: %d registers, worst %.3f ns (%s)" \
-      $slew_index $net_name $count $worst [lindex $names 0]]
-    incr slew_index
+    set worst [tcl::mathfunc::max {*}[lmap member $loads {lindex $member 1}]]
+    set first [[[lindex $loads 0 0] getInst] getName]
+    set name [eco_clock_buffer $clock_slew_master eco_clock_slew_ eco_clock_slew_net_ \
+                $net [lmap member $loads {lindex $member 0}]]
+    note [format "    %s on %s: %d registers, worst %.3f ns (%s)" \
+      $name $net_name [llength $loads] $worst $first]
   }
 }
 global_connect

@@ -94,6 +94,41 @@ proc eco_delay_cell {early_ns} {
   return sky130_fd_sc_hd__clkdlybuf4s15_2
 }
 
+# A clock buffer of the given master at the mean location of the given
+# clock pins, driving them from a new clock net; its input joins the net
+# that they leave. Built in the database: insert_buffer after earlier
+# reconnections of this step stops with EST-0104 (inconsistent
+# parasitics). Names are the first free ones of the two prefixes, since an
+# earlier stage's buffers keep theirs. Returns the buffer's name.
+proc eco_clock_buffer {master inst_prefix net_prefix net iterms} {
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set count [llength $iterms]
+  set index 0
+  while {[$block findInst $inst_prefix$index] ne "NULL"
+         || [$block findNet $net_prefix$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master $inst_prefix$index]
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block $net_prefix$index]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $clock_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+  return $inst_prefix$index
+}
+
 set clock_latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set port_registers [eco_port_registers]
 set early_groups [dict create]
@@ -223,7 +258,6 @@ foreach entry $late_pins {
 }
 
 set max_late_loads 16
-set index 0
 set late_groups {}
 dict for {net_name iterms} $late_moves {
   set sorted [lsort -command {apply {{a b} {
@@ -235,35 +269,8 @@ dict for {net_name iterms} $late_moves {
 }
 set late_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 foreach {net_name iterms} $late_groups {
-  set net [$block findNet $net_name]
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
-    incr x $ix
-    incr y $iy
-  }
-  set count [llength $iterms]
-
-  # Built in the database: insert_buffer after these reconnections stops
-  # with EST-0104 (inconsistent parasitics). An earlier stage's buffers
-  # keep their names.
-  while {[$block findInst eco_port_late_$index] ne "NULL"
-         || [$block findNet eco_port_late_clock_$index] ne "NULL"} {
-    incr index
-  }
-  set buffer [odb::dbInst_create $block $late_master eco_port_late_$index]
-  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $buffer setPlacementStatus PLACED
-  set clock_net [odb::dbNet_create $block eco_port_late_clock_$index]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $clock_net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $clock_net
-  }
-  note [format "    eco_port_late_%d: %d registers on %s" $index $count $net_name]
-  incr index
+  set name [eco_clock_buffer $late_master eco_port_late_ eco_port_late_clock_ \
+              [$block findNet $net_name] $iterms]
+  note [format "    %s: %d registers on %s" $name [llength $iterms] $net_name]
 }
 global_connect
