@@ -275,8 +275,11 @@ remove next.
 
 Detailed routing of both outlines (flow/drt.tcl, 7 threads each) ended at 0
 violations. Outline B took 1 h 41 min with its antenna rounds (76 diodes),
-outline A 2 h 21 min (186 diodes), each ending with 0 antenna violations in
-the router's own check. Fill, final databases and GDS followed, without the
+outline A 2 h 21 min (186 diodes). Outline B ended with 0 antenna
+violations in the flow's own check; outline A's last check
+(drt_antennas_3.rpt) still named one net, ``_002799_``, which the loop
+left without a word (this record first said 0 on both; corrected in
+runs/closure_run11.rst, section 3.1). Fill, final databases and GDS followed, without the
 post-route repair stage (``ECO ?= 0``).
 
 The make target's own sign-off step ran each level after the other and

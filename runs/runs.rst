@@ -347,3 +347,39 @@ uncertainty; a dash means the stage did not produce the figure.
      - 0
      - --
      - tree repair +0.005 ns setup
+   * - 11
+     - closure_run11
+     - ``signoff run --release`` on run 10's build, outline A
+     - -0.875
+     - -1.18
+     - -0.015 (ss), -0.023 (tt), -0.007 (ff)
+     - --
+     - 0
+     - SIGNOFF FAIL (release bars), 26 passed
+   * - 11
+     - closure_run11
+     - ``signoff run --release`` on run 10's build, outline B
+     - -0.603
+     - -5.71
+     - -0.046 (ss), -0.071 (tt), -0.067 (ff)
+     - --
+     - 0
+     - SIGNOFF FAIL (release bars), 28 passed
+   * - 11
+     - closure_run11
+     - post-route repair stage on run 10's routes, outline A (stage's own extraction)
+     - -3.565
+     - -85.60
+     - -0.024 (ss), +0.010 (ff)
+     - --
+     - 33 shorts
+     - rejected: 44 rerouted nets detoured; 2,393 slew pins
+   * - 11
+     - closure_run11
+     - post-route repair stage on run 10's routes, outline B (stage's own extraction)
+     - -8.696
+     - -804.97
+     - +0.073 (ss), +0.032 (ff)
+     - --
+     - 10 shorts
+     - rejected: 50 rerouted nets detoured; 2,457 slew pins
