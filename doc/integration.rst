@@ -389,6 +389,13 @@ A        antenna     10      One net on met1 at ``u_sequencer.soft_wr_addr[1]_re
                              of 580.76 against 400.
 =======  ==========  ======  ==============================================================================
 
-The post-route repair stage, which is to clear the slack and electrical
-misses, has not yet routed a repaired database of either outline, and
-``make signoff`` does not run it.
+Release 1.0 is commit ``7f33caa`` with run 10's views: ``signoff run
+--release`` on run 10's build ended SIGNOFF FAIL on both levels (outline A
+26 checks passed, outline B 28), with the checks above failing.
+
+The post-route repair stage, which is to clear the slack, electrical and
+clock misses, was run on run 10's routes of both outlines (run 11). On
+estimates it met setup to -0.006 ns (A) and -0.092 ns (B) and mended the
+slew misses, but its incremental global route sent about 50 rerouted nets
+round crowded gcells for 5 to 6 mm each, and the routed results were worse
+than run 10 (setup -3.565 ns on A). ``make signoff`` does not run it.

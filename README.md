@@ -19,23 +19,33 @@ ImageMagick; doc/images also holds outline B after routing
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off is run 10
-(runs/closure_run10.rst): `make -j2 THREADS=7 signoff` from a clean checkout
-of commit `7f33caa` on an empty build folder, both outlines to GDS, then
-`signoff run --record` on each level. Both levels end SIGNOFF FAIL:
+The design is **not signed off**. Release 1.0 is commit `7f33caa`: the
+last whole sign-off, run 10 (runs/closure_run10.rst), is `make -j2
+THREADS=7 signoff` from a clean checkout of that commit on an empty build
+folder, both outlines to GDS, then `signoff run --record` on each level.
+`signoff run signoff/NAME.toml --release` was then run on each level on
+run 10's build (runs/closure_run11.rst, section 2); its figures equal run
+10's, and both levels end SIGNOFF FAIL:
 
-| level | verdict (run 10) | passed | failed | open (listed in signoff/pending) |
-|---|---|---|---|---|
-| `pcc` (outline A) | SIGNOFF FAIL | 23 | antenna (listed in signoff/pending since); gatesim and drc (their pending rows had to go: nothing fails under them) | slack, clocks, electrical |
-| `pcc_narrow` (outline B) | SIGNOFF FAIL | 25 | gatesim, drc (their pending rows had to go: nothing fails under them) | slack, clocks, electrical |
+| level | verdict (run 10) | verdict with `--release` (run 11) | failing checks |
+|---|---|---|---|
+| `pcc` (outline A) | SIGNOFF FAIL, 23 passed | SIGNOFF FAIL, 26 passed | antenna, slack, clocks, electrical |
+| `pcc_narrow` (outline B) | SIGNOFF FAIL, 25 passed | SIGNOFF FAIL, 28 passed | slack, clocks, electrical |
+
+(Run 10's plain run also failed gatesim and drc on two pending rows under
+which nothing failed any more; those rows were removed.)
 
 The commits after `7f33caa` change the clock-tree and global-route stages
 (clock branches balanced by flow/branches.tcl, again on routed wires at
-global route; runs/closure_run10.rst sections 4.2 and 4.3), the sign-off
-target and records. They have been run through global route only, not to
-GDS, so the figures below are run 10's. The own checks passed on run 10's final netlists and databases:
-scan shift through all 8 chains of each outline, the X check, the pin
-comparison of the two outlines and the floorplan check of each outline
+global route; runs/closure_run10.rst sections 4.2 and 4.3), the detailed
+route's antenna rounds (flow/antenna.tcl), the post-route repair stage and
+records. The clock-tree and global-route changes have been run through
+global route, the repair stage's changes on run 10's routes and the
+antenna step alone on run 10's routed outline A (run 11); none has run to
+GDS in a whole flow, so the figures below are run 10's.
+The own checks passed on run 10's final netlists and databases: scan shift
+through all 8 chains of each outline, the X check, the pin comparison of
+the two outlines and the floorplan check of each outline
 (runs/closure_run10.rst section 5).
 
 Closed:
@@ -62,7 +72,8 @@ Closed:
   their read-back check (`make check-views`) passed on both outlines
   (runs/views.rst, section 9); integration notes in doc/integration.rst
 
-Open, each with its figure and cause in signoff/pending:
+Open, each with its figure and cause in signoff/pending (the attempts on
+each are listed in runs/closure_run11.rst, section 5):
 
 - slack: outline A setup -0.875 ns (6 endpoints) and hold -0.007 to
   -0.023 ns; outline B setup -0.603 ns (23 endpoints) and hold -0.046 to
@@ -72,9 +83,18 @@ Open, each with its figure and cause in signoff/pending:
 - clocks: port registers of clk up to 0.930 ns (A) and 0.571 ns (B) from
   their mean arrival (limit 0.5 ns); clock slew up to 316 ps (A) and 248 ps
   (B) at tt on 9 and 10 pins (limit 150 ps)
-- outline A: one net over the antenna ratio (580.8 against 400 on met1)
-- the post-route repair stage (flow/eco.tcl) is not yet run by
-  `make signoff` (`ECO ?= 0`): it has not routed a repaired database clean
+- outline A: one net over the antenna ratio (580.8 against 400 on met1):
+  three diode rounds left it, and the flow's own last check named it too.
+  A buf_8 in front of the gate (flow/antenna.tcl) passed the antenna check
+  when tried alone on run 10's routes, with one short left in its route;
+  it has not run in a whole flow
+- the post-route repair stage (flow/eco.tcl) is not run by `make signoff`
+  (`ECO ?= 0`). On run 10's routes (run 11) it met setup on estimates
+  (outline A -0.006 ns, B -0.092 ns), mended the slew misses and cut the
+  clock pins over 0.20 ns at ss from 44 to 15 (A) and 72 to 5 (B), but its
+  incremental global route sent about 50 nets round crowded gcells for 5 to
+  6 mm each, so the routed results were worse than run 10 (A setup -3.565
+  ns) and 10 to 33 shorts with an SRAM's obstruction remained
 - the Liberty models carry none of the SDC's 5% derates, so they read 0.16
   to 0.46 ns optimistic against flat timing on run 10 (runs/views.rst,
   section 9)
@@ -83,7 +103,6 @@ Open, each with its figure and cause in signoff/pending:
   the frozen RTL is not changed for a simulator
 - the kit's density rules are not checked (signoff notes "density was not
   checked")
-- release 1.0 is not made: nothing is signed off
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
 `b984019` with an empty HOME and 3 threads: 4 passed, 0 failed in 941 s
@@ -150,7 +169,7 @@ unconnected supply. Other targets:
     make synth scan          # synthesis and the frozen scan-inserted netlist
     make place-a place-b     # each outline through placement
     make gds-a gds-b         # clock tree, routing, fill and GDS of each outline
-    make gds-b ECO=1         # the same through the post-route repair stage (has not yet routed)
+    make gds-b ECO=1         # the same through the post-route repair stage (routed results worse, run 11)
     make views check-views   # hand-off views of both outlines and their read-back check
     make own-checks          # scan shift, X check, pin comparison, floorplan checks
     make signoff             # both outlines to GDS, the sign-off command, own checks
