@@ -338,6 +338,15 @@ foreach net [$block getNets] {
     incr unreadable
   }
 }
+# Guides of the nets to route again, as the global-route stage left them
+set old_guides [dict create]
+foreach net [dict values $changed] {
+  dict set old_guides [$net getName] [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
+  }]
+}
 foreach net [dict values $changed] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
@@ -353,6 +362,71 @@ note [format "  %d cells added, resized, moved or turned; nets with changed pins
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $out_dir/eco_congestion.rpt
 global_connect
+
+# The incremental route has no room among the routed nets in the crowded
+# logic clusters, and sent some nets round them for millimetres (section 4
+# of the run 11 record: up to 6.3 mm for pins 65 x 30 um apart). Such a net
+# gets back the guides that the global-route stage gave it, where they
+# still cover every pin: the detailed router found a route inside them
+# before the repair. On run 10's outline B, 81 nets got their guides back
+# and setup went from -13.06 to -9.17 ns; 168 had a pin that the repair had
+# moved or added outside their old guides, and kept the new ones.
+proc guide_extent {boxes} {
+  set total 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set total [expr {$total + max($x1 - $x0, $y1 - $y0)}]
+  }
+  return $total
+}
+set restored 0
+set uncovered 0
+dict for {name guides} $old_guides {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength $guides] == 0} {
+    continue
+  }
+  set old_boxes [lmap guide $guides {lrange $guide 2 5}]
+  set new_boxes [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  if {[guide_extent $new_boxes] <= 2 * [guide_extent $old_boxes] + 100000} {
+    continue
+  }
+  set covered 1
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getInst] getBBox]
+    set inside 0
+    foreach box $old_boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$pin xMin] < $x1 && [$pin xMax] > $x0 && [$pin yMin] < $y1 && [$pin yMax] > $y0} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      set covered 0
+      break
+    }
+  }
+  if {!$covered} {
+    incr uncovered
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net $layer $via_layer $rect $congested
+  }
+  incr restored
+}
+note [format "  guides over twice the global-route stage's extent: %d nets given their old guides back, %d left (a pin outside them)" \
+  $restored $uncovered]
 write_guides $out_dir/eco_route.guide
 write_db $out_dir/5_3_eco_grt.odb
 
