@@ -408,6 +408,65 @@ did not move: route a changed net inside a guide made from its old guide
 or its pins' box, rather than asking the global router for a new path
 through a full cluster.
 
+4.7 Third start: the global-route stage's guides given back
+------------------------------------------------------------
+
+The detailed router had routed every net inside the guides of the
+global-route stage before the repair. The stage now keeps each rerouted
+net's old guides, and after the incremental route gives them back to a net
+whose new guides span over twice the old ones plus 100 um, where the old
+guides still cover every pin of the net. Both outlines were started again
+from run 10's routes with that change (outline B 8 threads, outline A 6):
+
+.. list-table:: Repair stage with the old guides given back
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - B, second start
+     - B, third start
+     - A, third start
+   * - nets given their old guides back / left (a pin outside them)
+     - --
+     - 81 / 168
+     - 86 / 154
+   * - detailed route: violations at the end of the main route
+     - 0
+     - 0 (9 iterations)
+     - 0
+   * - antenna nets left
+     - 0
+     - 0
+     - A_ANT
+   * - rerouted nets over four times their half perimeter
+     - 177
+     - 132
+     - A_DET
+   * - after repair, extracted: setup WNS / TNS (ns)
+     - -13.063 / -459.4
+     - -9.172 / -273.1
+     - A_SETUP
+   * - hold WNS, slow / fast (ns)
+     - +0.089 / +0.034
+     - +0.112 / +0.043
+     - A_HOLD
+   * - pins over the slew / capacitance limit
+     - 2,487 / 36
+     - 1,939 / 20
+     - A_SLEW
+   * - stage time
+     - 1 h 5 min
+     - 1 h 11 min
+     - A_TIME
+
+Giving the guides back shortens many of the detoured nets and the routes
+stay clean, but the worst ones are among the nets whose pins moved or were
+added by the repair (new buffers, cells moved in legalization), which the
+old guides do not cover: ``_022578_`` still has 4,162 um of wire for a
+half perimeter of 60 um. The next change is to give such a net its old
+guides joined to each new pin by a box on the pin layers, rather than a
+new path from the global router.
+
 5 Attempts on each failing check
 ================================
 

@@ -383,3 +383,21 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 10 shorts
      - rejected: 50 rerouted nets detoured; 2,457 slew pins
+   * - 11
+     - closure_run11
+     - repair stage again, outline B, full layer capacity for the incremental route
+     - -13.063
+     - -459.43
+     - +0.089 (ss), +0.034 (ff)
+     - --
+     - 0
+     - rejected: 177 rerouted nets detoured
+   * - 11
+     - closure_run11
+     - repair stage again, outline B, old guides given back to 81 detoured nets
+     - -9.172
+     - -273.05
+     - +0.112 (ss), +0.043 (ff)
+     - --
+     - 0
+     - kept in the stage; 132 nets still detoured; stage stays off

@@ -94,7 +94,11 @@ each are listed in runs/closure_run11.rst, section 5):
   clock pins over 0.20 ns at ss from 44 to 15 (A) and 72 to 5 (B), but its
   incremental global route sent about 50 nets round crowded gcells for 5 to
   6 mm each, so the routed results were worse than run 10 (A setup -3.565
-  ns) and 10 to 33 shorts with an SRAM's obstruction remained
+  ns) and 10 to 33 shorts with an SRAM's obstruction remained. On the full
+  layer capacity the shorts went; giving a detoured net back its old guides
+  where they still cover its pins shortened many (outline B setup -13.06 to
+  -9.17 ns, slew misses 2,487 to 1,939) but not those whose pins the repair
+  moved or added (runs/closure_run11.rst, sections 4.6 and 4.7)
 - the Liberty models carry none of the SDC's 5% derates, so they read 0.16
   to 0.46 ns optimistic against flat timing on run 10 (runs/views.rst,
   section 9)
@@ -105,10 +109,11 @@ each are listed in runs/closure_run11.rst, section 5):
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`b984019` with an empty HOME and 3 threads: 4 passed, 0 failed in 941 s
-(sign-off function checks 317 s, flow to global placement 457 s, early
-sign-off 115 s and 52 s). The commits after it change records and documents
-only.
+`98cbe2f` with an empty HOME and 4 threads: 4 passed, 0 failed in 680 s
+(sign-off function checks 246 s, flow to global placement 293 s, early
+sign-off 102 s and 39 s). The commits after it change the repair stage's
+clock-buffer code, which the continuous integration does not reach,
+records and documents.
 
 ## Targets and results
 
