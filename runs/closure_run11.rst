@@ -129,9 +129,11 @@ outline A (``5_2_route.odb``, 4 threads, 20 min):
   at (1787.0, 237.8) um, which the rerouted reset net's neighbourhood
   holds.
 
-So the buffer mends the antenna net, and its route is not yet clean. The
-drt stage runs the step whenever nets are left after the diode rounds; it
-has not run inside a whole flow.
+So the buffer mends the antenna net; this first route of it kept one
+short. The detailed-route and repair stages run the step whenever nets are
+left after the diode rounds. It then ran inside the repair stage's third
+start on outline A with a clean route (section 4.7), and has not yet run in
+a whole flow to GDS.
 
 3.2 Clock slew
 --------------
@@ -437,33 +439,43 @@ from run 10's routes with that change (outline B 8 threads, outline A 6):
    * - antenna nets left
      - 0
      - 0
-     - A_ANT
+     - 0: ``_002799_`` left by three diode rounds, mended by the buf_8 step
    * - rerouted nets over four times their half perimeter
      - 177
      - 132
-     - A_DET
+     - 103
    * - after repair, extracted: setup WNS / TNS (ns)
      - -13.063 / -459.4
      - -9.172 / -273.1
-     - A_SETUP
+     - -4.869 / -63.6
    * - hold WNS, slow / fast (ns)
      - +0.089 / +0.034
      - +0.112 / +0.043
-     - A_HOLD
+     - +0.010 / +0.003
    * - pins over the slew / capacitance limit
      - 2,487 / 36
      - 1,939 / 20
-     - A_SLEW
+     - 1,927 / 13
    * - stage time
      - 1 h 5 min
      - 1 h 11 min
-     - A_TIME
+     - 1 h 27 min
 
 Giving the guides back shortens many of the detoured nets and the routes
 stay clean, but the worst ones are among the nets whose pins moved or were
 added by the repair (new buffers, cells moved in legalization), which the
 old guides do not cover: ``_022578_`` still has 4,162 um of wire for a
-half perimeter of 60 um. The next change is to give such a net its old
+half perimeter of 60 um. On outline A, hold is met at both corners on the
+stage's own extraction and the route and antenna check end clean, but setup
+(-4.869 ns) is worse than after the first start (-3.565 ns), which had the
+capacity reductions and no guides given back; the two starts' detoured
+nets were not compared net by net.
+
+Inside this start the antenna step of section 3.1 ran for the first time
+in a stage: after three diode rounds ``_002799_`` was still over its
+ratio, the buf_8 went in front of ``u_sequencer.soft_wr_addr[1]_reg/D``,
+the detailed route ended with no violation (no DRT-1231 this time) and the
+check found no net over its ratio. The next change is to give such a net its old
 guides joined to each new pin by a box on the pin layers, rather than a
 new path from the global router.
 
@@ -542,15 +554,17 @@ records and their effect.
      - 2. Wire destroyed and routed again from its guides (section 3.1)
      - same wire, same ratio
    * -
-     - 3. buf_8 in front of the gate (section 3.1)
-     - passes the antenna check; one short left in that route
+     - 3. buf_8 in front of the gate (sections 3.1 and 4.7)
+     - alone on run 10's routes: passes, one short left; inside the repair
+       stage's third start on outline A: passes, route clean
 
 6 What was not run
 ==================
 
-- No ``make signoff`` ran this session: the flow changes of commit
-  ``98cbe2f`` (antenna rounds with the buffer step in flow/drt.tcl, the
-  repair stage's changes) have not run in a whole flow to GDS.
+- No ``make signoff`` ran after run 10: the flow changes of run 11
+  (antenna rounds with the buffer step in flow/drt.tcl, the repair stage's
+  changes) have not run in a whole flow to GDS, and the repair stage's
+  results were not filled, streamed or signed off.
 - No ``signoff run`` was made on the repair stage's results: the stage's
   own extraction read the same slow-corner slack as sign-off on run 10's
   routes to the picosecond (section 4.2), and its routed results were

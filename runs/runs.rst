@@ -401,3 +401,12 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 0
      - kept in the stage; 132 nets still detoured; stage stays off
+   * - 11
+     - closure_run11
+     - repair stage again, outline A, full capacity, old guides given back to 86 nets, antenna buffer
+     - -4.869
+     - -63.55
+     - +0.010 (ss), +0.003 (ff)
+     - --
+     - 0
+     - antenna 0 nets; 103 nets still detoured; stage stays off

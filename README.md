@@ -85,9 +85,9 @@ each are listed in runs/closure_run11.rst, section 5):
   (B) at tt on 9 and 10 pins (limit 150 ps)
 - outline A: one net over the antenna ratio (580.8 against 400 on met1):
   three diode rounds left it, and the flow's own last check named it too.
-  A buf_8 in front of the gate (flow/antenna.tcl) passed the antenna check
-  when tried alone on run 10's routes, with one short left in its route;
-  it has not run in a whole flow
+  A buf_8 in front of the gate (flow/antenna.tcl) mended it with a clean
+  route inside the repair stage on run 10's routes (run 11); it has not
+  run in a whole flow to GDS
 - the post-route repair stage (flow/eco.tcl) is not run by `make signoff`
   (`ECO ?= 0`). On run 10's routes (run 11) it met setup on estimates
   (outline A -0.006 ns, B -0.092 ns), mended the slew misses and cut the
