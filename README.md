@@ -109,11 +109,10 @@ each are listed in runs/closure_run11.rst, section 5):
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`98cbe2f` with an empty HOME and 4 threads: 4 passed, 0 failed in 680 s
-(sign-off function checks 246 s, flow to global placement 293 s, early
-sign-off 102 s and 39 s). The commits after it change the repair stage's
-clock-buffer code, which the continuous integration does not reach,
-records and documents.
+`940fcbe` with an empty HOME and 4 threads: 4 passed, 0 failed in 842 s
+(sign-off function checks 284 s, flow to global placement 396 s, early
+sign-off 113 s and 49 s). The commits after it change records and
+documents only.
 
 ## Targets and results
 
