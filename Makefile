@@ -95,7 +95,7 @@ $(eval $(call stamp,cts,flow/cts.tcl flow/branches.tcl flow/eco_clock.tcl $(COMM
 $(eval $(call stamp,grt,flow/grt.tcl flow/branches.tcl flow/eco_clock.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,drt,flow/drt.tcl flow/antenna.tcl $(COMMON) $(SETTINGS)))
 $(eval $(call stamp,extract,flow/extract.tcl $(COMMON)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/clock_slew.tcl flow/antenna.tcl flow/npc_pairs.py $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_guides.tcl flow/eco_clock.tcl flow/clock_slew.tcl flow/antenna.tcl flow/npc_pairs.py $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,finish,flow/finish.tcl $(COMMON),$(FINISH_FROM)))
 $(eval $(call stamp,gds,flow/gds.py))
 

@@ -151,3 +151,27 @@ proc failing_buffer_runs {min_length} {
   }
   return [list [llength $ends] $runs]
 }
+
+# Ports whose net carries another name. The netlist writer gives such a net
+# a wire of its own and leaves the port unconnected: the post-route repair
+# stage's first starts renamed the scan_en port's net (run 12), and sign-off
+# then found scan_en unread and the scan-enable tree undriven.
+proc port_net_mismatches {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      lappend found "[$bterm getName] (no net)"
+    } elseif {[$net getName] ne [$bterm getName]} {
+      lappend found "[$bterm getName] (net [$net getName])"
+    }
+  }
+  return $found
+}
+
+proc check_port_nets {block} {
+  set found [port_net_mismatches $block]
+  if {[llength $found] > 0} {
+    error "ports on nets of another name: [join $found {, }]"
+  }
+}

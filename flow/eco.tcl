@@ -17,13 +17,32 @@ source $flow_dir/common.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/antenna.tcl
+source $flow_dir/eco_guides.tcl
 
 set out_dir $::env(OUT_DIR)
 set summary $out_dir/eco_summary.rpt
 file delete $summary
 
+# The stage times the typical corner as well as the slow and fast ones:
+# sign-off checks hold at every corner, and after the stage on run 10's
+# outline A hold missed at tt by 31 ps on 3 endpoints
+# (u_sequencer.fw_sym_count[2]_reg to u_forward.u_far_regen.sym_limit[2])
+# while the slow and fast corners that it repaired passed (run 12): the
+# clock tree's delay cells and buffers scale differently from corner to
+# corner, so the tt skew is not bounded by the other two.
+proc read_eco_corner_views {} {
+  global cell_dir view_dir srams
+  define_corners slow typ fast
+  foreach {corner lib} {slow ss_100C_1v60 typ tt_025C_1v80 fast ff_n40C_1v95} {
+    read_liberty -corner $corner $cell_dir/lib/sky130_fd_sc_hd__$lib.lib
+    foreach sram $srams {
+      read_liberty -corner $corner $view_dir/$sram.lib
+    }
+  }
+}
+
 read_kit_views
-read_corner_views
+read_eco_corner_views
 read_db $out_dir/5_2_route.odb
 set block [ord::get_db_block]
 
@@ -41,9 +60,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # router read the reordered wires of untouched nets as shorts.
 proc read_extracted {} {
   global out_dir
-  foreach corner {slow fast} {
+  foreach corner {slow typ fast} {
     read_spef -corner $corner $out_dir/5_2_route_$corner.spef
   }
+}
+
+proc report_typical {} {
+  note [format "  typ    setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  TNS %10.3f ns" \
+    [sta::worst_slack -corner typ -max] [sta::total_negative_slack -corner typ -max] \
+    [sta::worst_slack -corner typ -min] [sta::total_negative_slack -corner typ -min]]
 }
 
 proc report_electrical {title} {
@@ -65,6 +90,7 @@ foreach sdc $::env(SDC_FILES) {
 set_propagated_clock [all_clocks]
 
 report_corner_slack $summary "routed, extracted"
+report_typical
 report_electrical "routed, extracted"
 
 # State before the repair: master, location and orientation of every
@@ -89,6 +115,12 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
+# The global-route stage's guides of every net, and the net that held each
+# pin, for the guides of the nets that the repair changes
+# (flow/eco_guides.tcl)
+set saved_guides [save_net_guides $block]
+set pin_owner [pin_owners $pins_before]
+note [format "  guides of %d nets kept for the changed nets' ancestors" [dict size $saved_guides]]
 
 # Wires that the detailed router cannot read back: one with a segment that is
 # neither horizontal nor vertical, or with a wire extension (POINT_EXT). The
@@ -137,6 +169,19 @@ set_global_routing_layer_adjustment met1 0
 set_global_routing_layer_adjustment met2 0
 set_global_routing_layer_adjustment met3 0
 set_global_routing_layer_adjustment met4 0
+
+# repair_design rebuffers a net on placement estimates, which take the
+# straight Steiner tree, even where the net's extracted slew is over the
+# limit. After the stage on run 10's outline A, 282 nets were over the
+# slew limit, 195 of them nets that run 10 already had. Of those driven by a
+# buf_12, buf_16 or clkbuf_16 (120 nets), the slew at ss grew as k L^2 with
+# the routed length L, k from 2.2e-7 (10%) over 3.9e-7 (median) to 7.6e-7
+# ns/um^2 (90%), and the routes ran 1.0 (10%), 1.67 (median) and 3.4 (90%)
+# times the nets' half perimeters (run 12). A slew of 0.45 ns (the limit
+# less the 10% margin) at k = 7.6e-7 allows 770 um of route, which at the
+# median ratio of 1.67 is 460 um of estimate: the repair buffers every
+# wire longer than 450 um (about 1,100 nets of outline A).
+set eco_max_wire_um 450
 # ----------------------------------------------------------------------------
 # Buffer chains on failing setup paths
 # ----------------------------------------------------------------------------
@@ -171,7 +216,11 @@ global_route -start_incremental
 
 # Each merged net is made again as a new net, which the router then routes
 # from scratch; a net whose pins changed before the incremental start would
-# keep its old route.
+# keep its old route. The new net takes the old one's name: a port's net
+# under another name is written to the netlist as a wire of its own, and
+# the first starts of this stage (runs 11 and 12) left the scan_en port
+# unread and the first buffer of its tree undriven (sign-off's structure
+# and equivalence checks, run 12).
 set merged 0
 foreach name [dict keys $chain_nets] {
   set net [$block findNet $name]
@@ -187,17 +236,22 @@ foreach name [dict keys $chain_nets] {
     $bterm connect $fresh
   }
   odb::dbNet_destroy $net
+  if {![$fresh rename $name]} {
+    error "eco: merged net ${name}_eco cannot take the name $name back"
+  }
   incr merged
 }
+check_port_nets $block
 if {$merged > 0} {
   # The merged nets have no wires: they are buffered again on placement
   # estimates, and the routed nets then take their extracted values back.
   note [format "  %d merged nets made again" $merged]
   estimate_parasitics -placement
-  repair_design
+  repair_design -max_wire_length $eco_max_wire_um
   repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer"
   read_extracted
   report_corner_slack $summary "after chain removal, extracted and estimated"
+  report_typical
 }
 
 # ----------------------------------------------------------------------------
@@ -211,7 +265,7 @@ source $flow_dir/clock_slew.tcl
 # Data repair
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $eco_max_wire_um
 repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 
@@ -338,15 +392,6 @@ foreach net [$block getNets] {
     incr unreadable
   }
 }
-# Guides of the nets to route again, as the global-route stage left them
-set old_guides [dict create]
-foreach net [dict values $changed] {
-  dict set old_guides [$net getName] [lmap guide [$net getGuides] {
-    set box [$guide getBox]
-    list [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
-  }]
-}
 foreach net [dict values $changed] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
@@ -365,68 +410,17 @@ global_connect
 
 # The incremental route has no room among the routed nets in the crowded
 # logic clusters, and sent some nets round them for millimetres (section 4
-# of the run 11 record: up to 6.3 mm for pins 65 x 30 um apart). Such a net
-# gets back the guides that the global-route stage gave it, where they
-# still cover every pin: the detailed router found a route inside them
-# before the repair. On run 10's outline B, 81 nets got their guides back
-# and setup went from -13.06 to -9.17 ns; 168 had a pin that the repair had
-# moved or added outside their old guides, and kept the new ones.
-proc guide_extent {boxes} {
-  set total 0
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    set total [expr {$total + max($x1 - $x0, $y1 - $y0)}]
-  }
-  return $total
-}
-set restored 0
-set uncovered 0
-dict for {name guides} $old_guides {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [llength $guides] == 0} {
-    continue
-  }
-  set old_boxes [lmap guide $guides {lrange $guide 2 5}]
-  set new_boxes [lmap guide [$net getGuides] {
-    set box [$guide getBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }]
-  if {[guide_extent $new_boxes] <= 2 * [guide_extent $old_boxes] + 100000} {
-    continue
-  }
-  set covered 1
-  foreach iterm [$net getITerms] {
-    set pin [[$iterm getInst] getBBox]
-    set inside 0
-    foreach box $old_boxes {
-      lassign $box x0 y0 x1 y1
-      if {[$pin xMin] < $x1 && [$pin xMax] > $x0 && [$pin yMin] < $y1 && [$pin yMax] > $y0} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      set covered 0
-      break
-    }
-  }
-  if {!$covered} {
-    incr uncovered
-    continue
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested
-    set rect [odb::Rect]
-    $rect init $x0 $y0 $x1 $y1
-    odb::dbGuide_create $net $layer $via_layer $rect $congested
-  }
-  incr restored
-}
-note [format "  guides over twice the global-route stage's extent: %d nets given their old guides back, %d left (a pin outside them)" \
-  $restored $uncovered]
+# of the run 11 record: up to 6.3 mm for pins 65 x 30 um apart). A net
+# whose new guides reach more than 1.25 times as far as its ancestors'
+# guides, plus two gcells, takes those, with stubs to the pins outside them
+# (flow/eco_guides.tcl).
+# Giving back only a net's own old guides, where they covered every pin,
+# took run 10's outline B from -13.06 to -9.17 ns, and left 168 nets whose
+# pins the repair had moved or added on their detours (run 11).
+lassign [ancestor_guides_for_detours $block $changed $saved_guides $pin_owner] \
+  replaced kept stubs orphans
+note [format "  guides over 1.25 times their ancestors' extent: %d nets given the ancestors' guides (%d stubs to pins outside them, %d nets without ancestors on their pins' rectangle), %d kept the incremental route's" \
+  $replaced $stubs $orphans $kept]
 write_guides $out_dir/eco_route.guide
 write_db $out_dir/5_3_eco_grt.odb
 
@@ -445,6 +439,7 @@ reroute_violation_nets $out_dir/eco_violations.rpt 2
 antenna_rounds $out_dir eco_antennas $out_dir/eco_violations.rpt
 report_detours $changed
 
+check_port_nets $block
 write_db $out_dir/5_3_eco.odb
 
 # ----------------------------------------------------------------------------
@@ -453,19 +448,20 @@ write_db $out_dir/5_3_eco.odb
 
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 define_process_corner -ext_model_index 0 X
-foreach {corner rules} {slow max fast min} {
+foreach {corner rules} {slow max typ nom fast min} {
   extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
   write_spef $out_dir/eco_$corner.spef
 }
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   read_spef -corner $corner $out_dir/eco_$corner.spef
 }
 report_corner_slack $summary "after repair, extracted"
+report_typical
 report_electrical "after repair, extracted"
 
 set handle [open $out_dir/eco_timing.rpt w]
 close $handle
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 3 >> $out_dir/eco_timing.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3 >> $out_dir/eco_timing.rpt
 }
