@@ -183,4 +183,88 @@ net``).
 3.3 DRC, goals and record
 -------------------------
 
-(to be filled from the runs' ends)
+The kit's DRC deck passed on both GDS (outline A after 3,412 s, outline B
+after 3,070 s; "density was not checked"), and the goals passed on both
+(die areas 7,636,700 and 7,005,200 um2). The record step failed on each
+level only because the slack differs from the figure that run 10 recorded
+in runs/signoff.csv, which a run without ``--record`` compares against:
+
+.. code-block:: text
+
+    pcc         fail setup_slack_ns: -0.52581, recorded as -0.87532 (within 0.25)
+    pcc_narrow  fail setup_slack_ns: -1.2398, recorded as -0.60321 (within 0.25)
+
+The verdicts:
+
+.. code-block:: text
+
+    SIGNOFF FAIL pcc (not signed off): 20 passed; failed: gatesim, equiv, rtl, structure, antenna, clocks, record; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL pcc_narrow (not signed off): 26 passed; failed: clocks, record; open: slack, electrical; not applicable: lock, rebuilt, levels, faults
+
+Against run 10, outline B now fails only slack and electrical (clocks and
+record fail on a stale row and the recorded figure); outline A fails
+those two and the four functional checks that section 3.2 traces to the
+lost ``scan_en`` port. Figures from the sign-off runs' ``figures`` lines:
+cell area 937,500 um2 (A) and 923,440 um2 (B), wire length 4,580,300 and
+4,565,200 um, power 163.18 and 163.02 mW.
+
+4 What the first start left
+===========================
+
+4.1 Slew
+--------
+
+The 1,382 pins over the slew limit on outline A (stage's extraction, ss)
+lie on 282 nets (read with ``report_check_types -max_slew -violators`` and
+each net's routed wire, run on the stage's database and extraction). By
+their routes: 16 nets run over four times their half perimeter plus
+100 um, 69 have a half perimeter over 800 um, and 197 are neither. 195 of
+the 282 nets were already in run 10's database. 120 are driven by a
+buf_12, buf_16 or clkbuf_16, most of them repair buffers named
+``wireNNNN``, ``gain`` or ``load_slew``; the worst:
+
+.. code-block:: text
+
+    net11490  slew 2.480 ns  wire 2876 um  half perimeter 757 um   12 loads  clkbuf_16 wire11490 (11 antenna diodes and u_ref2 din0[8])
+    net6705   slew 2.200 ns  wire 2897 um  half perimeter 146 um    1 load   clkbuf_16 load_slew6705
+    net9144   slew 2.050 ns  wire 3061 um  half perimeter 511 um    4 loads  clkbuf_16 wire9144
+    net13256  slew 1.630 ns  wire 2945 um  half perimeter 833 um    9 loads  buf_16 wire13256
+    net13211  slew 1.170 ns  wire 1983 um  half perimeter 974 um    1 load   buf_16 wire13211 (831 um on met1, 1062 on met2)
+
+On these 120 nets the slew at ss grew as k L^2 with the routed length L
+(k = 2.2e-7, 3.9e-7 and 7.6e-7 ns/um^2 at 10%, median and 90%), and the
+routes ran 1.0, 1.67 and 3.4 times the half perimeter. repair_design,
+which the stage runs on the extracted wires, sees these nets over the
+limit but rebuffers each on the straight Steiner tree of the placement
+estimate, where a strong buffer over 500 to 1,000 um meets the limit: it
+left them as they were, or resized their drivers. For the second start
+the stage buffers every wire over 450 um (flow/eco.tcl): 0.45 ns at
+k = 7.6e-7 is 770 um of route, 460 um of estimate at the median ratio.
+
+4.2 Setup on outline B
+----------------------
+
+Outline B's worst path is still the Kalman filter's state write data,
+``u_forward.u_kalman.u_m1.p[22]_reg`` to ``st_wdata[1]_reg`` (12.95 ns of
+data, -1.240 ns against run 10's -0.603 ns on ``p[24]``). Two nets on it
+grew: the repair sized ``_086928_`` up from a31oi_1 to a31oi_2, the
+legalization moved it about 30 um, and the net from ``_086917_`` to it
+came back with 169 um of wire for a half perimeter of 42 um (11.6 um in
+run 10, 4.7 fF to 41.2 fF); the net after it went from 42 to 157 um. The
+stage kept those nets' incremental route, since it reached less than twice
+the ancestors' extent plus 100 um. For the second start a net takes the
+ancestors' guides once its new ones reach over 1.25 times theirs plus two
+gcells (flow/eco_guides.tcl).
+
+4.3 Hold at tt on outline A
+---------------------------
+
+Outline A missed hold at tt by 31 ps on 3 endpoints
+(``u_sequencer.fw_sym_count[2]_reg`` to
+``u_forward.u_far_regen.sym_limit[2]_reg``), while ss and ff, the corners
+that the stage repairs, passed. The stage loaded only the slow and fast
+views. For the second start it loads the typical view as well, with an
+extraction at the kit's nominal rules (flow/extract.tcl writes
+``5_2_route_typ.spef``), so that hold is repaired at all three corners;
+its first reading of run 10's outline A at tt was -0.023 ns, equal to run
+10's sign-off figure.

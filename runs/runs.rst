@@ -410,3 +410,21 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 0
      - antenna 0 nets; 103 nets still detoured; stage stays off
+   * - 12
+     - closure_run12
+     - repair stage with the ancestors' guides on run 10's routes, outline A, then sign-off
+     - -0.526
+     - -4.508
+     - -0.031 (tt)
+     - --
+     - 0 (kit deck)
+     - 33 nets detoured; 1,382 slew pins; clocks and antenna pass; scan_en lost (fixed)
+   * - 12
+     - closure_run12
+     - the same, outline B, then sign-off
+     - -1.240
+     - -22.53
+     - +0.042 (ff)
+     - --
+     - 0 (kit deck)
+     - 33 nets detoured; 1,235 slew pins; clocks pass; fails only slack and electrical
