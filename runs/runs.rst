@@ -424,7 +424,7 @@ uncertainty; a dash means the stage did not produce the figure.
      - the same, outline B, then sign-off
      - -1.240
      - -22.53
-     - +0.042 (ff)
+     - +0.042 (worst of all corners)
      - --
      - 0 (kit deck)
      - 33 nets detoured; 1,235 slew pins; clocks pass; fails only slack and electrical
