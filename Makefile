@@ -13,12 +13,11 @@ LOG_DIR   := $(BUILD)/logs
 RTL_LIST  := rtl/pcc_pkg.sv $(filter-out rtl/pcc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(RTL_LIST))
 
-# Post-route repair stage (flow/eco.tcl) between detailed routing and fill.
-# It is left out by default (ECO=0 fills the routed database as it is): on
-# run 10's routes (run 11) its incremental global route sent the rerouted
-# nets of crowded logic clusters round for millimetres, and the routed
-# results were worse than its input. ECO=1 runs it.
-ECO ?= 0
+# Post-route repair stage (flow/eco.tcl) between detailed routing and fill,
+# run by default: it routes clean (run 12: no detailed-route violation, no
+# antenna net, no marker from the kit's deck on either outline). ECO=0
+# fills the routed database as it is.
+ECO ?= 1
 FINISH_FROM := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 
 # Synthesis: ABC mapping script and its delay target at the slow corner

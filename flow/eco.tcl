@@ -164,7 +164,8 @@ proc unreadable_wire {wire} {
 # ended clean, but the global route still ended with congestion and 177
 # nets came back over four times their half perimeter (up to 4.2 mm, setup
 # -13.1 ns): the detours come from the crowded logic clusters, not from the
-# reductions, and the stage is not yet fit for make signoff.
+# reductions. The ancestors' guides below take those nets back to their
+# old corridors (run 12).
 set_global_routing_layer_adjustment met1 0
 set_global_routing_layer_adjustment met2 0
 set_global_routing_layer_adjustment met3 0
