@@ -181,8 +181,64 @@ set_global_routing_layer_adjustment met4 0
 # times the nets' half perimeters (run 12). A slew of 0.45 ns (the limit
 # less the 10% margin) at k = 7.6e-7 allows 770 um of route, which at the
 # median ratio of 1.67 is 460 um of estimate: the repair buffers every
-# wire longer than 450 um (about 1,100 nets of outline A).
+# wire longer than 450 um. The bound applies only to the nets still over
+# the slew limit on their extracted wires after the first repair: applied
+# to the whole design (second start of run 12) it buffered 1,060 nets on
+# outline A, most of them within the limit, and the detailed route of the
+# 7,935 changed nets did not converge (1,765 violations, mostly shorts,
+# after ten iterations).
 set eco_max_wire_um 450
+
+# Nets with a pin over the slew limit, from the timer's violator report
+proc slew_violating_nets {report} {
+  report_check_types -max_slew -violators > $report
+  set nets [dict create]
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  close $handle
+  return [dict keys $nets]
+}
+
+# Long-wire buffering of those nets alone: every other signal net is kept
+# from repair (dont-touch) while repair_design runs with the bound.
+proc repair_long_nets {max_wire_um report} {
+  set block [ord::get_db_block]
+  set violating [slew_violating_nets $report]
+  set targets [dict create]
+  foreach name $violating {
+    dict set targets $name 1
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    if {![dict exists $targets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  note [format "  long nets: %d nets over the slew limit after repair, the others (%d) held" \
+    [llength $violating] [llength $held]]
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  report_electrical "after the long nets' repair"
+}
 # ----------------------------------------------------------------------------
 # Buffer chains on failing setup paths
 # ----------------------------------------------------------------------------
@@ -248,7 +304,7 @@ if {$merged > 0} {
   # estimates, and the routed nets then take their extracted values back.
   note [format "  %d merged nets made again" $merged]
   estimate_parasitics -placement
-  repair_design -max_wire_length $eco_max_wire_um
+  repair_design
   repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer"
   read_extracted
   report_corner_slack $summary "after chain removal, extracted and estimated"
@@ -266,7 +322,8 @@ source $flow_dir/clock_slew.tcl
 # Data repair
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $eco_max_wire_um
+repair_design -slew_margin 10 -cap_margin 10
+repair_long_nets $eco_max_wire_um $out_dir/eco_slew_violators.rpt
 repair_timing -setup -skip_last_gasp -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 

@@ -268,3 +268,84 @@ extraction at the kit's nominal rules (flow/extract.tcl writes
 ``5_2_route_typ.spef``), so that hold is repaired at all three corners;
 its first reading of run 10's outline A at tt was -0.023 ns, equal to run
 10's sign-off figure.
+
+5 Attempts added to each failing check
+======================================
+
+Run 11's table of attempts (runs/closure_run11.rst, section 5) gains these
+rows from run 12's first start, each signed off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - check
+     - attempt (section)
+     - effect in sign-off
+   * - slack, setup
+     - 5. Repair stage with the ancestors' guides (section 2)
+     - outline A -0.875 ns (run 10) to -0.526 ns; outline B -0.603 to
+       -1.240 ns (a moved cell's detour, section 4.2)
+   * - slack, hold
+     - 4. Hold repair on extracted wires, routed with the ancestors' guides
+       (section 2)
+     - outline B met at every corner; outline A met at ss and ff, -0.031
+       ns at tt (section 4.3)
+   * - electrical
+     - 4. Repair on extracted wires, routed with the ancestors' guides
+       (section 2)
+     - slew misses at ss 1,689 to 1,382 (A) and 1,921 to 1,235 (B), no
+       capacitance miss
+   * - clocks
+     - 4. Port-register delay cells and clock-slew buffers on extracted
+       wires, routed with the ancestors' guides (section 2)
+     - pass on both outlines
+   * - antenna (outline A)
+     - 4. The buf_8 step inside the repair stage (section 2)
+     - pass
+
+The second start of the stage (typical corner timed, wires over 450 um
+buffered, guides replaced from 1.25 times their ancestors' extent) is
+section 6.
+
+6 Second start, stopped
+=======================
+
+The second start (from 04:25, both outlines, 7 threads each) had the
+stage's changes of sections 3.2 and 4: the merged net keeps its name and
+``check_port_nets`` guards the ports, the typical corner is timed (with
+``5_2_route_typ.spef`` from flow/extract.tcl), wires over 450 um are
+buffered, and a net takes its ancestors' guides once the incremental
+route reaches over 1.25 times their extent plus two gcells. Its first
+figures on outline A (stage's summary):
+
+.. code-block:: text
+
+    routed, extracted
+      typ    setup WNS    2.997 ns  TNS      0.000 ns  hold WNS   -0.023 ns  TNS     -0.069 ns
+    after chain removal, extracted and estimated
+      slow   setup WNS   -0.378 ns  TNS     -0.988 ns  hold WNS   -0.015 ns  TNS     -0.015 ns
+    2826 cells added, resized, moved or turned; nets with changed pins 3246, without wires 1888,
+      with wires the router cannot read 2369; 7935 nets to route again
+    guides over 1.25 times their ancestors' extent: 901 nets given the ancestors' guides
+      (1019 stubs to pins outside them, 23 nets without ancestors on their pins' rectangle),
+      7034 kept the incremental route's
+
+The typical corner read -0.023 ns of hold on run 10's routes, as run 10's
+sign-off did at tt. The wire bound went into the ``repair_design`` of the
+buffer-run step as well, which repairs the whole design: there it inserted
+1,452 buffers in 1,060 nets (outline A; 1,367 in 1,026 on B), against 89
+in 14 in the first start, and the stage changed 2,826 cells and 7,935 nets
+(first start: 1,485 and 5,891). The detailed route of those nets did not
+converge: outline A went from 36,363 violations after the first iteration
+to 4,171, 3,258, 2,539, 2,364, 2,004, 1,869 and 1,765 after the tenth
+(outline B 2,420 after the ninth), about 8 minutes an iteration, mostly
+shorts on met1 to met3 (506, 472 and 437 on A). Both were stopped at 05:55.
+
+For the third start, the buffer-run step's ``repair_design`` is back
+without the bound, and the bound applies only to the nets still over the
+slew limit on their extracted wires after the data repair's
+``repair_design``: the others are held dont-touch while ``repair_design
+-max_wire_length 450`` runs (``repair_long_nets`` in flow/eco.tcl). On the
+first start's outline-B result this selects 309 nets out of about 95,400
+signal nets.
