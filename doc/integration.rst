@@ -189,9 +189,10 @@ B        ``ring_clk``  tt_025C_1v80  55         1.171     1.176      1.178     0
 B        ``ring_clk``  ff_n40C_1v95  55         0.777     0.781      0.783     0.006
 =======  ============  ============  =========  ========  =========  ========  ===========
 
-The ``clk`` spread is not signed off: sign-off's port-register skew on
-run 10 is 0.930 ns (A) and 0.571 ns (B) at the slow corner against the
-0.5 ns limit (signoff/pending).
+The ``clk`` spread of these databases is not signed off: sign-off's
+port-register skew on run 10 is 0.930 ns (A) and 0.571 ns (B) at the slow
+corner against the 0.5 ns limit. After the post-route repair stage (run 12)
+the clock checks pass on both outlines (section 9).
 
 4.2 Resets
 ----------
@@ -366,8 +367,7 @@ The power and IR-drop figures of section 3 take each macro at an assumed
 The design is not signed off. Run 10, the clean-checkout build of commit
 ``7f33caa`` (RTL freeze ``ad6711a``), failed the whole sign-off on both
 outlines. DRC, LVS, gatesim, equivalence, IR drop and the other checks pass
-on both; the open checks are given below, one row for each entry of the
-project's pending sign-off list.
+on both; the checks that it failed are given below, one row each.
 
 =======  ==========  ======  ==============================================================================
 outline  check       run     what misses
@@ -394,8 +394,11 @@ Release 1.0 is commit ``7f33caa`` with run 10's views: ``signoff run
 26 checks passed, outline B 28), with the checks above failing.
 
 The post-route repair stage, which is to clear the slack, electrical and
-clock misses, was run on run 10's routes of both outlines (run 11). On
-estimates it met setup to -0.006 ns (A) and -0.092 ns (B) and mended the
-slew misses, but its incremental global route sent about 50 rerouted nets
-round crowded gcells for 5 to 6 mm each, and the routed results were worse
-than run 10 (setup -3.565 ns on A). ``make signoff`` does not run it.
+clock misses, was run on run 10's routes of both outlines (runs 11 and
+12). With route guides built from each changed net's ancestors (run 12),
+filled, streamed and signed off, it passed the clock checks on both
+outlines and the antenna check on outline A, left the kit's DRC deck
+clean, and gave setup -0.526 ns (A) and -1.240 ns (B) with 1,382 and
+1,235 slew misses at ss; on outline A it had left the ``scan_en`` port
+unconnected, which the stage now prevents. ``make signoff`` now runs the
+stage; the views above are still run 10's.

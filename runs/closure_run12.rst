@@ -349,3 +349,44 @@ slew limit on their extracted wires after the data repair's
 -max_wire_length 450`` runs (``repair_long_nets`` in flow/eco.tcl). On the
 first start's outline-B result this selects 309 nets out of about 95,400
 signal nets.
+
+7 Third start
+=============
+
+Started at 05:57 on both outlines (7 threads each) with the stage of commit
+``bfc3bb6``, on run 10's routes and the three extractions of the second
+start. The stage's summary up to the detailed route:
+
+.. code-block:: text
+
+    outline A
+      long nets: 61 nets over the slew limit after repair, the others (96604) held
+      after the long nets' repair: 96 pins over their slew limit, 0 over their capacitance limit
+      1528 cells added, resized, moved or turned; nets with changed pins 1061, without wires 617,
+        with wires the router cannot read 2369; 5946 nets to route again
+      guides over 1.25 times their ancestors' extent: 662 nets given the ancestors' guides
+        (731 stubs to pins outside them, 8 nets without ancestors on their pins' rectangle),
+        5284 kept the incremental route's
+    outline B
+      long nets: 84 nets over the slew limit after repair, the others (95055) held
+      after the long nets' repair: 159 pins over their slew limit, 0 over their capacitance limit
+      1665 cells added, resized, moved or turned; nets with changed pins 1170, without wires 649,
+        with wires the router cannot read 2221; 6159 nets to route again
+      guides over 1.25 times their ancestors' extent: 638 nets given the ancestors' guides
+        (680 stubs to pins outside them, 4 nets without ancestors on their pins' rectangle),
+        5521 kept the incremental route's
+
+The changed nets are back to the first start's count (5,891 on A), and the
+tighter bound gives the ancestors' guides to 662 nets instead of 190.
+Violations after each iteration of the detailed route:
+
+.. code-block:: text
+
+    outline A  23542  6038  5253  2435  1696  1170  990  713
+    outline B  23004  6253  5356  2551  1823  1287  1025  867
+
+against 25,943, 5,531, 4,720, 1,528, 828, 527, 321 and 258 in the first
+start on A: it converges, more slowly. Fill, GDS and a whole ``signoff
+run`` of each level follow the stage by script, in a build folder of
+their own; none of them had ended when this section was written, so the
+third start has no figures after the repair and no sign-off verdict yet.

@@ -38,11 +38,39 @@ which nothing failed any more; those rows were removed.)
 The commits after `7f33caa` change the clock-tree and global-route stages
 (clock branches balanced by flow/branches.tcl, again on routed wires at
 global route; runs/closure_run10.rst sections 4.2 and 4.3), the detailed
-route's antenna rounds (flow/antenna.tcl), the post-route repair stage and
-records. The clock-tree and global-route changes have been run through
-global route, the repair stage's changes on run 10's routes and the
-antenna step alone on run 10's routed outline A (run 11); none has run to
-GDS in a whole flow, so the figures below are run 10's.
+route's antenna rounds (flow/antenna.tcl), the post-route repair stage
+(flow/eco.tcl, flow/eco_guides.tcl) and records. The clock-tree and
+global-route changes have been run through global route only; none of
+these changes has run in a whole `make signoff`.
+
+Run 12 (runs/closure_run12.rst) ran the post-route repair stage on run
+10's routed databases, with route guides built from each changed net's
+ancestors, then fill, GDS and a whole `signoff run` of each level (not
+`make signoff`, and not `--record`):
+
+| level | verdict (run 12, first start) | checks that fail |
+|---|---|---|
+| `pcc` (outline A) | SIGNOFF FAIL, 20 passed | slack, electrical; structure, equiv, rtl, gatesim (scan_en lost by the stage, since fixed); clocks and antenna only on stale pending rows; record (figures differ from run 10's) |
+| `pcc_narrow` (outline B) | SIGNOFF FAIL, 26 passed | slack, electrical; clocks only on a stale pending row; record (figures differ from run 10's) |
+
+Against run 10, the stage closes the clock checks on both outlines (port
+skew and clock slew) and the antenna net on outline A, the kit's DRC deck
+stays clean on both GDS, and outline B passes every functional check;
+outline A setup goes from -0.875 to -0.526 ns, the slew misses from 1,689
+to 1,382 (A) and 1,921 to 1,235 (B). Outline B setup goes from -0.603 to
+-1.240 ns, and outline A misses hold at tt by 31 ps. On outline A the
+stage had renamed the `scan_en` port's net while removing a buffer run,
+which the netlist left unconnected (structure, equivalence, RTL and
+gate-level simulation failed); the stage now keeps the name and stops on
+such a port. A second start that also timed the typical corner and
+buffered every wire over 450 um changed 7,935 nets on outline A and its
+detailed route did not converge (1,765 violations after ten iterations);
+it was stopped. A third start, with the bound only on the nets still over
+the limit on their extracted wires (61 on A, 84 on B; 5,946 and 6,159
+nets to route again), was in its detailed route when this commit was made
+(outline A 713 violations after the eighth iteration, B 867) and has not
+been signed off (runs/closure_run12.rst, section 7).
+
 The own checks passed on run 10's final netlists and databases: scan shift
 through all 8 chains of each outline, the X check, the pin comparison of
 the two outlines and the floorplan check of each outline
@@ -73,32 +101,32 @@ Closed:
   (runs/views.rst, section 9); integration notes in doc/integration.rst
 
 Open, each with its figure and cause in signoff/pending (the attempts on
-each are listed in runs/closure_run11.rst, section 5):
+each are listed in runs/closure_run11.rst, section 5, and
+runs/closure_run12.rst); the pending rows give run 12's figures, run 10's
+are in the table below:
 
-- slack: outline A setup -0.875 ns (6 endpoints) and hold -0.007 to
-  -0.023 ns; outline B setup -0.603 ns (23 endpoints) and hold -0.046 to
-  -0.071 ns. The setup misses are long nets strung with small repeaters by
-  the placement repair, and the Kalman filter's state write data on outline B
-- electrical: 1,689 (A) and 1,921 (B) pins over the 0.5 ns slew limit at ss
-- clocks: port registers of clk up to 0.930 ns (A) and 0.571 ns (B) from
-  their mean arrival (limit 0.5 ns); clock slew up to 316 ps (A) and 248 ps
-  (B) at tt on 9 and 10 pins (limit 150 ps)
-- outline A: one net over the antenna ratio (580.8 against 400 on met1):
-  three diode rounds left it, and the flow's own last check named it too.
-  A buf_8 in front of the gate (flow/antenna.tcl) mended it with a clean
-  route inside the repair stage on run 10's routes (run 11); it has not
-  run in a whole flow to GDS
-- the post-route repair stage (flow/eco.tcl) is not run by `make signoff`
-  (`ECO ?= 0`). On run 10's routes (run 11) it met setup on estimates
-  (outline A -0.006 ns, B -0.092 ns), mended the slew misses and cut the
-  clock pins over 0.20 ns at ss from 44 to 15 (A) and 72 to 5 (B), but its
-  incremental global route sent about 50 nets round crowded gcells for 5 to
-  6 mm each, so the routed results were worse than run 10 (A setup -3.565
-  ns) and 10 to 33 shorts with an SRAM's obstruction remained. On the full
-  layer capacity the shorts went; giving a detoured net back its old guides
-  where they still cover its pins shortened many (outline B setup -13.06 to
-  -9.17 ns, slew misses 2,487 to 1,939) but not those whose pins the repair
-  moved or added (runs/closure_run11.rst, sections 4.6 and 4.7)
+- slack: run 12, outline A setup -0.526 ns (21 endpoints, a run of 37
+  small repeaters from the placement repair to a state bank's data input)
+  and hold -0.031 ns at tt (3 endpoints); outline B setup -1.240 ns (44
+  endpoints, the Kalman filter's state write data), hold met. Run 10:
+  A -0.875 ns, B -0.603 ns, hold -0.007 to -0.071 ns
+- electrical: run 12, 1,382 (A) and 1,235 (B) pins over the 0.5 ns slew
+  limit at ss, on long nets driven by strong repair buffers and routed 1.0
+  to 3.4 times their half perimeter (run 10: 1,689 and 1,921)
+- outline A, run 12: structure, equivalence, RTL comparison and gate-level
+  simulation failed because the repair stage left `scan_en` unconnected;
+  fixed in the stage, whose later starts are not yet signed off
+- clocks (both outlines) and antenna (outline A) pass in run 12, where the
+  repair stage ran; in release 1.0 (run 10, no repair stage) they failed:
+  port registers of clk up to 0.930 ns (A) and 0.571 ns (B) from their
+  mean arrival, clock slew up to 316 ps (A) and 248 ps (B) at tt, and one
+  net over the antenna ratio on outline A
+- the post-route repair stage (flow/eco.tcl) routed clean in run 12's
+  first start (no detailed-route violation, no antenna net, no marker from
+  the kit's deck), so `make signoff` now runs it (`ECO ?= 1`, `ECO=0`
+  leaves it out); its second start's route did not converge, its third
+  start had not ended at this commit, and it has not yet run inside a
+  whole `make signoff`, which it lengthens by about 1.5 to 2 hours
 - the Liberty models carry none of the SDC's 5% derates, so they read 0.16
   to 0.46 ns optimistic against flat timing on run 10 (runs/views.rst,
   section 9)
@@ -109,10 +137,11 @@ each are listed in runs/closure_run11.rst, section 5):
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`940fcbe` with an empty HOME and 4 threads: 4 passed, 0 failed in 842 s
-(sign-off function checks 284 s, flow to global placement 396 s, early
-sign-off 113 s and 49 s). The commits after it change records and
-documents only.
+`379e1fc` with an empty HOME and 4 threads, beside two repair-stage runs
+of 7 threads each: 4 passed, 0 failed in 1,153 s (sign-off function
+checks 382 s, flow to global placement 566 s, early sign-off 138 s and
+67 s). The commits after it change the repair stage (flow/eco.tcl, which
+continuous integration does not run), records and documents.
 
 ## Targets and results
 
@@ -173,7 +202,7 @@ unconnected supply. Other targets:
     make synth scan          # synthesis and the frozen scan-inserted netlist
     make place-a place-b     # each outline through placement
     make gds-a gds-b         # clock tree, routing, fill and GDS of each outline
-    make gds-b ECO=1         # the same through the post-route repair stage (routed results worse, run 11)
+    make gds-b ECO=0         # the same without the post-route repair stage (the default runs it)
     make views check-views   # hand-off views of both outlines and their read-back check
     make own-checks          # scan shift, X check, pin comparison, floorplan checks
     make signoff             # both outlines to GDS, the sign-off command, own checks
