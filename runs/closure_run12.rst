@@ -390,3 +390,26 @@ start on A: it converges, more slowly. Fill, GDS and a whole ``signoff
 run`` of each level follow the stage by script, in a build folder of
 their own; none of them had ended when this section was written, so the
 third start has no figures after the repair and no sign-off verdict yet.
+
+8 Not run, and next
+===================
+
+- No ``make signoff`` ran in run 12: every start of the repair stage read
+  run 10's routed databases, and the sign-off of section 3 read the first
+  start's results from a build folder of its own. A clean-checkout ``make
+  signoff``, which now runs the stage, takes about 4.5 to 5 hours to GDS
+  without it, 1.5 to 2 hours for the stage and about an hour for sign-off.
+- The first start's outline-A setup path (section 3) runs through 37
+  small repeaters that the placement repair strung towards ``u_state0``;
+  the buffer-run step takes only the worst path of each endpoint failing
+  before the stage, and this path failed only after it. Taking runs on
+  paths within a margin of failing, or looking again after the repair,
+  was not tried.
+- Outline B's ``scan_en`` tree is timed by the flow's ``set_max_delay``
+  and repaired for it (28 buffers, -1.071 ns in the stage's summary of the
+  first start), while sign-off holds ``scan_en`` constant in both modes;
+  the stage's figures on outline B are therefore worse than sign-off's
+  when that path is the worst (-1.240 ns in both for the first start).
+- The nets whose names carry escaped brackets may not be matched between
+  the timer's violator report and the database in ``repair_long_nets``;
+  such a net stays held and is not buffered. This was not counted.
