@@ -406,10 +406,10 @@ third start has no figures after the repair and no sign-off verdict yet.
   paths within a margin of failing, or looking again after the repair,
   was not tried.
 - Outline B's ``scan_en`` tree is timed by the flow's ``set_max_delay``
-  and repaired for it (28 buffers, -1.071 ns in the stage's summary of the
-  first start), while sign-off holds ``scan_en`` constant in both modes;
-  the stage's figures on outline B are therefore worse than sign-off's
-  when that path is the worst (-1.240 ns in both for the first start).
+  and repaired for it (28 buffers, -1.071 ns in the stage's timing report
+  of the first start), while sign-off holds ``scan_en`` constant in both
+  modes and does not time it. The stage's worst figure there (-1.240 ns)
+  is the Kalman filter's path, as in sign-off.
 - The nets whose names carry escaped brackets may not be matched between
   the timer's violator report and the database in ``repair_long_nets``;
   such a net stays held and is not buffered. This was not counted.
