@@ -382,14 +382,19 @@ Violations after each iteration of the detailed route:
 
 .. code-block:: text
 
-    outline A  23542  6038  5253  2435  1696  1170  990  713
-    outline B  23004  6253  5356  2551  1823  1287  1025  867
+    outline A  23542 6038 5253 2435 1696 1170 990 713 658 500 311 153 141 110 73
+               21 21 21 15 15 14 12 8 8 8 8 8 0
+    outline B  23004 6253 5356 2551 1823 1287 1025 867 685 587 380 231 213 157
+               155 147 147 248 124 46 15 15 7 3 3 3 3 2 2 2 2 1 1 1 1 0
 
-against 25,943, 5,531, 4,720, 1,528, 828, 527, 321 and 258 in the first
-start on A: it converges, more slowly. Fill, GDS and a whole ``signoff
-run`` of each level follow the stage by script, in a build folder of
-their own; none of them had ended when this section was written, so the
-third start has no figures after the repair and no sign-off verdict yet.
+against 25,943, 5,531, 4,720, 1,528, 828, 527, 321 and 258 after the
+third to tenth iterations of the first start on A: the route ended clean
+on both outlines, after 28 iterations (A) and 36 (B) against about 13,
+and by 07:40 both were in their first antenna round. Fill, GDS and a
+whole ``signoff run`` of each level follow the stage by script, in a build
+folder of their own; none of them had ended when this section was
+written, so the third start has no figures after the repair and no
+sign-off verdict yet.
 
 8 Not run, and next
 ===================

@@ -67,9 +67,10 @@ buffered every wire over 450 um changed 7,935 nets on outline A and its
 detailed route did not converge (1,765 violations after ten iterations);
 it was stopped. A third start, with the bound only on the nets still over
 the limit on their extracted wires (61 on A, 84 on B; 5,946 and 6,159
-nets to route again), was in its detailed route when this commit was made
-(outline A 713 violations after the eighth iteration, B 867) and has not
-been signed off (runs/closure_run12.rst, section 7).
+nets to route again), ended its detailed route with no violation on both
+outlines (after 28 and 36 iterations) and was in its antenna rounds when
+this commit was made; it has no figures after the repair and has not been
+signed off (runs/closure_run12.rst, section 7).
 
 The own checks passed on run 10's final netlists and databases: scan shift
 through all 8 chains of each outline, the X check, the pin comparison of
