@@ -13,7 +13,8 @@ LOG_DIR   := $(BUILD)/logs
 RTL_LIST  := rtl/pcc_pkg.sv $(filter-out rtl/pcc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(RTL_LIST))
 
-# Post-route repair stage (flow/eco.tcl) between detailed routing and fill,
+# Post-route repair stage (flow/eco.tcl, detailed route flow/eco_drt.tcl)
+# between detailed routing and fill,
 # run by default: it routes clean (run 12: no detailed-route violation, no
 # antenna net, no marker from the kit's deck on either outline). ECO=0
 # fills the routed database as it is.
@@ -94,7 +95,8 @@ $(eval $(call stamp,cts,flow/cts.tcl flow/branches.tcl flow/eco_clock.tcl $(COMM
 $(eval $(call stamp,grt,flow/grt.tcl flow/branches.tcl flow/eco_clock.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,drt,flow/drt.tcl flow/antenna.tcl $(COMMON) $(SETTINGS)))
 $(eval $(call stamp,extract,flow/extract.tcl $(COMMON)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_guides.tcl flow/eco_clock.tcl flow/clock_slew.tcl flow/antenna.tcl flow/npc_pairs.py $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_common.tcl flow/eco_guides.tcl flow/eco_clock.tcl flow/clock_slew.tcl flow/antenna.tcl flow/npc_pairs.py $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
+$(eval $(call stamp,eco_drt,flow/eco_drt.tcl flow/eco_common.tcl flow/antenna.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,finish,flow/finish.tcl $(COMMON),$(FINISH_FROM)))
 $(eval $(call stamp,gds,flow/gds.py))
 
@@ -178,9 +180,15 @@ $(BUILD)/%/5_2_route_slow.spef: $(BUILD)/%/5_2_route.odb $(STAMP_DIR)/extract.sh
 	$(STAGE_ENV) OUT_DIR=$(@D) $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/extract_$*.log 2>&1 \
 	  || { tail -n 30 $(LOG_DIR)/extract_$*.log; exit 1; }
 
-$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route_slow.spef $(STAMP_DIR)/eco.sha $(VIEW_DIR)/npc_pairs.txt
+$(BUILD)/%/5_3_eco_grt.odb: $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route_slow.spef $(STAMP_DIR)/eco.sha $(VIEW_DIR)/npc_pairs.txt
 	$(STAGE_ENV) OUT_DIR=$(@D) SDC_FILES="$(SDC_FILES)" $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco_$*.log 2>&1 \
 	  || { tail -n 30 $(LOG_DIR)/eco_$*.log; exit 1; }
+
+# Detailed route of the repaired nets, in a stage of its own so that a lost
+# route restarts from the repair's saved global route
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco_grt.odb $(STAMP_DIR)/eco_drt.sha
+	$(STAGE_ENV) OUT_DIR=$(@D) SDC_FILES="$(SDC_FILES)" $(OPENROAD) flow/eco_drt.tcl > $(LOG_DIR)/eco_drt_$*.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/eco_drt_$*.log; exit 1; }
 
 $(BUILD)/%/final.odb: $(BUILD)/%/$(FINISH_FROM).odb $(STAMP_DIR)/finish.sha
 	$(STAGE_ENV) OUT_DIR=$(@D) INPUT_DB=$(@D)/$(FINISH_FROM).odb QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/finish_$*.log 2>&1 \

@@ -10,7 +10,8 @@
 # capacitance, setup and hold are repaired. Cells that repair did not add or
 # change are locked while the new ones are legalized, abutted pairs that
 # break the kit's npc.2 rule are pulled apart, and only the nets whose pins
-# or wires changed are routed again.
+# or wires changed are globally routed again; flow/eco_drt.tcl routes them
+# in detail.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
@@ -18,28 +19,11 @@ source $flow_dir/corners.tcl
 source $flow_dir/settings.tcl
 source $flow_dir/antenna.tcl
 source $flow_dir/eco_guides.tcl
+source $flow_dir/eco_common.tcl
 
 set out_dir $::env(OUT_DIR)
 set summary $out_dir/eco_summary.rpt
 file delete $summary
-
-# The stage times the typical corner as well as the slow and fast ones:
-# sign-off checks hold at every corner, and after the stage on run 10's
-# outline A hold missed at tt by 31 ps on 3 endpoints
-# (u_sequencer.fw_sym_count[2]_reg to u_forward.u_far_regen.sym_limit[2])
-# while the slow and fast corners that it repaired passed (run 12): the
-# clock tree's delay cells and buffers scale differently from corner to
-# corner, so the tt skew is not bounded by the other two.
-proc read_eco_corner_views {} {
-  global cell_dir view_dir srams
-  define_corners slow typ fast
-  foreach {corner lib} {slow ss_100C_1v60 typ tt_025C_1v80 fast ff_n40C_1v95} {
-    read_liberty -corner $corner $cell_dir/lib/sky130_fd_sc_hd__$lib.lib
-    foreach sram $srams {
-      read_liberty -corner $corner $view_dir/$sram.lib
-    }
-  }
-}
 
 read_kit_views
 read_eco_corner_views
@@ -63,18 +47,6 @@ proc read_extracted {} {
   foreach corner {slow typ fast} {
     read_spef -corner $corner $out_dir/5_2_route_$corner.spef
   }
-}
-
-proc report_typical {} {
-  note [format "  typ    setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  TNS %10.3f ns" \
-    [sta::worst_slack -corner typ -max] [sta::total_negative_slack -corner typ -max] \
-    [sta::worst_slack -corner typ -min] [sta::total_negative_slack -corner typ -min]]
-}
-
-proc report_electrical {title} {
-  set slew [sta::max_slew_violation_count]
-  set cap  [sta::max_capacitance_violation_count]
-  note [format "  %s: %d pins over their slew limit, %d over their capacitance limit" $title $slew $cap]
 }
 
 read_extracted
@@ -481,48 +453,3 @@ note [format "  guides over 1.25 times their ancestors' extent: %d nets given th
   $replaced $stubs $orphans $kept]
 write_guides $out_dir/eco_route.guide
 write_db $out_dir/5_3_eco_grt.odb
-
-# ----------------------------------------------------------------------------
-# Detailed route of the changed nets, antenna rounds
-# ----------------------------------------------------------------------------
-
-detailed_route \
-  -output_drc $out_dir/eco_violations.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-
-# Nets left with violations get a new global route (flow/antenna.tcl)
-reroute_violation_nets $out_dir/eco_violations.rpt 2
-
-antenna_rounds $out_dir eco_antennas $out_dir/eco_violations.rpt
-report_detours $changed
-
-check_port_nets $block
-write_db $out_dir/5_3_eco.odb
-
-# ----------------------------------------------------------------------------
-# Figures after the repair, on wires extracted again
-# ----------------------------------------------------------------------------
-
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {corner rules} {slow max typ nom fast min} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $out_dir/eco_$corner.spef
-}
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $out_dir/eco_$corner.spef
-}
-report_corner_slack $summary "after repair, extracted"
-report_typical
-report_electrical "after repair, extracted"
-
-set handle [open $out_dir/eco_timing.rpt w]
-close $handle
-foreach corner {slow typ fast} {
-  report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 3 >> $out_dir/eco_timing.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3 >> $out_dir/eco_timing.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout >> $summary
-report_design_area >> $summary
-
