@@ -273,4 +273,39 @@ foreach {net_name iterms} $late_groups {
               [$block findNet $net_name] $iterms]
   note [format "    %s: %d registers on %s" $name [llength $iterms] $net_name]
 }
+
+# A port register already behind an earlier stage's late buffer can be moved
+# again, up to the net that buffer hangs on, and the old buffer is then left
+# driving nothing: the first clean-checkout run of the global-route stage's
+# second pass (run 13) left eco_port_late_0 to 2 so, and the detailed router
+# stopped on their outputs (DRT-0222, pin not visited by any guide). Delay
+# and late buffers of this step left without loads are removed with their
+# output nets.
+proc eco_remove_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^eco_port_(late|delay)_[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      continue
+    }
+    lappend removed [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return $removed
+}
+set removed [eco_remove_unloaded_clock_buffers]
+note [format "  clock buffers of this step left without loads, removed: %d %s" [llength $removed] $removed]
 global_connect
