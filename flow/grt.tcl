@@ -83,29 +83,21 @@ report_corner_slack $summary "global route"
 report_overflow $summary "global route" $out_dir/grt_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Clock branches on routed wires
+# Clock branches
 # ----------------------------------------------------------------------------
 
-# The clock wires' estimates run straight over the macros, while their routes
-# go round them. At the first global route of run 10 the trunk from the clk
-# pin to the tree's root read 0.7 ns more than its estimate, and branches
-# balanced on estimates missed hold by 0.466 ns at the slow corner (outline
-# A). The register branches and the port registers are balanced again on the
-# routed clock wires.
-source $flow_dir/branches.tcl
-set reroute {
-  global_route -allow_congestion -congestion_iterations 30 \
-    -congestion_report_file $out_dir/grt_congestion.rpt
-  estimate_parasitics -global_routing
-}
-balance_branches 0.15 0.25 branch_delay_grt $reroute
-set block [ord::get_db_block]
-source $flow_dir/eco_clock.tcl
-global_connect
-detailed_placement
-eval $reroute
-report_corner_slack $summary "clock branches balanced on global route"
-report_overflow $summary "clock branches balanced" $out_dir/grt_congestion.rpt
+# The clock branches are balanced by the clock-tree stage (flow/branches.tcl)
+# and the port registers and clock slew by the post-route repair stage on the
+# routed wires (flow/eco.tcl). Balancing the branches and moving the port
+# registers here as well, after the first global route, took hold at the first
+# route on outline A from -0.466 to +0.046 ns, but setup after the antenna
+# repair from -0.373 to -0.798 ns on A and from -0.788 to -1.576 ns on B,
+# since capture branches of the worst paths moved (runs/closure_run10.rst,
+# sections 4.2 and 4.3; run 13). The repair stage since closes the clock
+# checks and hold on routed wires (run 12), so this stage no longer does.
+# It also left, on the first clean-checkout run of that version (run 13),
+# three of the clock-tree stage's late buffers driving nothing, on which the
+# detailed router stopped.
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
