@@ -93,10 +93,10 @@ $(eval $(call stamp,global,flow/place.tcl $(COMMON) $(SETTINGS) $(SDC_DEPS),$(GP
 $(eval $(call stamp,place,flow/place.tcl $(COMMON) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,cts,flow/cts.tcl flow/branches.tcl flow/eco_clock.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,grt,flow/grt.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
-$(eval $(call stamp,drt,flow/drt.tcl flow/antenna.tcl $(COMMON) $(SETTINGS)))
+$(eval $(call stamp,drt,flow/drt.tcl flow/antenna.tcl flow/eco_guides.tcl $(COMMON) $(SETTINGS)))
 $(eval $(call stamp,extract,flow/extract.tcl $(COMMON)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_common.tcl flow/eco_guides.tcl flow/eco_clock.tcl flow/clock_slew.tcl flow/antenna.tcl flow/npc_pairs.py $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
-$(eval $(call stamp,eco_drt,flow/eco_drt.tcl flow/eco_common.tcl flow/antenna.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
+$(eval $(call stamp,eco_drt,flow/eco_drt.tcl flow/eco_common.tcl flow/antenna.tcl flow/eco_guides.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,finish,flow/finish.tcl $(COMMON),$(FINISH_FROM)))
 $(eval $(call stamp,gds,flow/gds.py))
 

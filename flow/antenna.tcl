@@ -12,6 +12,41 @@
 # once more from its guides with its wire destroyed (run 11), the net came
 # back the same, so that step was taken out again.
 
+source [file join [file dirname [info script]] eco_guides.tcl]
+
+# The incremental global route, started in a session that read a routed
+# database, rewrites the guides of nets that it did not route again: in the
+# detailed-route stage of the repair (flow/eco_drt.tcl, run 13), the buffer
+# step below left 49 untouched, routed nets across outline A with guides
+# that the detailed router then refused (DRT-0218, guide not connected to
+# design), while the same step passed where the session had run the
+# incremental route before. Around each incremental route the guides of
+# every signal net are kept, and a net that still has its wire afterwards
+# (one the step did not route again) gets its guides back.
+proc start_incremental_keeping_guides {} {
+  global kept_guides_before
+  set kept_guides_before [save_net_guides [ord::get_db_block]]
+  global_route -start_incremental
+}
+
+proc end_incremental_keeping_guides {} {
+  global kept_guides_before
+  global_route -end_incremental -allow_congestion
+  set restored 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL" || ![dict exists $kept_guides_before [$net getName]]} {
+      continue
+    }
+    set saved [dict get $kept_guides_before [$net getName]]
+    if {[net_guide_list $net] ne $saved} {
+      replace_guides $net $saved
+      incr restored
+    }
+  }
+  set kept_guides_before {}
+  note [format "  incremental route: guides of %d routed nets that it did not route again given back" $restored]
+}
+
 proc antenna_nets {report} {
   set nets {}
   set handle [open $report]
@@ -123,7 +158,7 @@ proc antenna_gate_pins {report} {
 proc antenna_buffers {report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-  global_route -start_incremental
+  start_incremental_keeping_guides
   set added {}
   set index 0
   foreach entry [antenna_gate_pins $report] {
@@ -200,7 +235,7 @@ proc antenna_buffers {report} {
       }
     }
   }
-  global_route -end_incremental -allow_congestion
+  end_incremental_keeping_guides
 }
 
 # Nets that the detailed router left with violations, from its report
@@ -240,7 +275,7 @@ proc reroute_violation_nets {report rounds} {
     }
     note [format "  detailed route left violations on %d nets, routed again (round %d): %s" \
       [llength $names] $round [join $names " "]]
-    global_route -start_incremental
+    start_incremental_keeping_guides
     foreach name $names {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
@@ -256,7 +291,7 @@ proc reroute_violation_nets {report rounds} {
         odb::dbWire_destroy $wire
       }
     }
-    global_route -end_incremental -allow_congestion
+    end_incremental_keeping_guides
     detailed_route \
       -output_drc $report \
       -droute_end_iter 64 \

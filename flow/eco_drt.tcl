@@ -21,9 +21,14 @@ set out_dir $::env(OUT_DIR)
 set summary $out_dir/eco_drt_summary.rpt
 file delete $summary
 
+# ECO_DRT_RESUME=1 starts from the saved detailed route (5_3_eco_drt.odb)
+# and the list of changed nets written with it, for a stage stopped in its
+# antenna rounds; make never sets it.
+set resume [expr {[info exists ::env(ECO_DRT_RESUME)] && $::env(ECO_DRT_RESUME) eq "1"}]
+
 read_kit_views
 read_eco_corner_views
-read_db $out_dir/5_3_eco_grt.odb
+read_db $out_dir/[expr {$resume ? "5_3_eco_drt.odb" : "5_3_eco_grt.odb"}]
 set block [ord::get_db_block]
 
 set_wire_values
@@ -33,28 +38,46 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # the incremental global route, so the signal nets of two or more pins
 # without a wire here are exactly the nets to route again.
 set changed [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+if {$resume} {
+  set handle [open $out_dir/eco_changed_nets.txt]
+  while {[gets $handle name] >= 0} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_changed_nets.txt names $name, which the database does not have"
+    }
+    dict set changed $name $net
   }
-  if {[$net getWire] ne "NULL"} {
-    continue
+  close $handle
+  note [format "  resumed after the detailed route: %d changed nets read back" [dict size $changed]]
+} else {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set changed [$net getName] $net
+    }
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set changed [$net getName] $net
-  }
+  set handle [open $out_dir/eco_changed_nets.txt w]
+  puts $handle [join [dict keys $changed] "\n"]
+  close $handle
+  note [format "  %d nets without wires to route in detail" [dict size $changed]]
 }
-note [format "  %d nets without wires to route in detail" [dict size $changed]]
 
 # ----------------------------------------------------------------------------
 # Detailed route of the changed nets, antenna rounds
 # ----------------------------------------------------------------------------
 
-detailed_route \
-  -output_drc $out_dir/eco_violations.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-write_db $out_dir/5_3_eco_drt.odb
+if {!$resume} {
+  detailed_route \
+    -output_drc $out_dir/eco_violations.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  write_db $out_dir/5_3_eco_drt.odb
+}
 
 # Nets left with violations get a new global route (flow/antenna.tcl)
 reroute_violation_nets $out_dir/eco_violations.rpt 2

@@ -1,0 +1,97 @@
+.. ---------------------------------------------------------------------------
+.. closure_run13.rst : clean-checkout make signoff with the repair stage
+.. ---------------------------------------------------------------------------
+
+============================================================================
+Run 13: clean-checkout ``make signoff`` with the repair stage
+============================================================================
+
+1 What was run
+==============
+
+Run 13 is ``make -j2 THREADS=7 signoff`` from a clean clone on an empty
+build folder, the first whole ``make signoff`` with the post-route repair
+stage in it (``ECO ?= 1``), side by side with the end of run 12's third
+start (runs/closure_run12.rst, section 7) and at ``nice 5`` below it.
+
+- First start: commit ``1d0bf84``, from 07:58. Synthesis to the clock
+  tree took 13 minutes, global route 40 minutes on each outline; the
+  detailed route of both outlines stopped at once (section 2).
+- Second start: commit ``4eb0b05``, from 09:08, with the two changes of
+  sections 2 and 3 (section 4).
+
+2 First start: late buffers left driving nothing
+================================================
+
+Both outlines' detailed routes stopped as they read the guides:
+
+.. code-block:: text
+
+    [ERROR DRT-0222] Pin eco_port_late_0/X is not visited by any guide
+    [ERROR DRT-0222] Pin eco_port_late_1/X is not visited by any guide
+    [ERROR DRT-0222] Pin eco_port_late_2/X is not visited by any guide
+    Error: drt.tcl, 25 DRT-0222
+
+The clock-tree stage's port-register step (flow/eco_clock.tcl) had hung 48
+late port registers of outline A behind three clkbuf_8 cells,
+``eco_port_late_0`` to ``2``, on ``net9872``. The global-route stage ran
+the step again on the routed clock wires, found the same registers still
+0.37 ns late behind those buffers, and moved them up to ``net9872`` behind
+three new buffers (``eco_port_late_3`` to ``5``, 16 registers each). The
+old buffers' outputs kept no load (read from the global-route database:
+``eco_port_late_clock_1`` has one pin and 41 guides), and the detailed
+router stops on such a pin. Outline B had the same with its late buffers.
+
+Fix (commit ``88e0ade``): at its end the step removes each of its delay or
+late buffers whose output drives nothing, with its output net. On the
+first start's outline-A global-route database this removed
+``eco_port_late_0``, ``1`` and ``2``, and a second call removed nothing.
+The repair stage runs the same step on the routed clock wires, where the
+same can happen.
+
+3 First start: global route against run 10
+==========================================
+
+The first start's global-route stage balanced the clock branches again
+after its first route and ran the port-register step there (commit
+``40e3483``; runs/closure_run10.rst, sections 4.2 and 4.3, where it ran
+only through global route). On this clean run (stage summaries,
+slow corner, global-route parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - A, run 10
+     - A, run 13 first start
+     - B, run 10
+     - B, run 13 first start
+   * - setup WNS after repair (ns)
+     - -0.199
+     - -0.678
+     - -2.670
+     - -1.630
+   * - setup WNS after antenna repair (ns)
+     - -0.373
+     - -0.798
+     - -0.788
+     - -1.576
+   * - hold WNS after antenna repair, slow / fast (ns)
+     - +0.157 / +0.016
+     - -0.044 / -0.066
+     - -0.002 / -0.064
+     - +0.155 / +0.003
+   * - overflow after repair (tracks)
+     - 0
+     - 0
+     - 78
+     - 84
+
+On this run the balance left hold no better than run 10's on outline A
+and better on B, and cost 0.4 to 0.8 ns of setup after the antenna repair
+on both. It was kept in run 10 for the hold and port-register misses; the
+repair stage now closes those on the routed wires (run 12: the clocks
+check passes on both outlines, hold on outline B at every corner). Commit ``4eb0b05`` takes it out of the global-route stage,
+which is then run 10's again; the clock-tree stage keeps its own balance
+(flow/branches.tcl) and port-register step.
