@@ -64,10 +64,11 @@ proc antenna_rounds {out_dir prefix violations_report} {
   while {[check_antennas -report_file $out_dir/${prefix}_$round.rpt] > 0 && $round < 3} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
     global_connect
-    detailed_route \
-      -output_drc $violations_report \
-      -droute_end_iter 64 \
-      -verbose 1
+    # In a session that read the routed database (the repair's detailed
+    # route resumed, run 13), pin access is first computed with the diodes
+    # in place, and the router stopped with DRT-1231 at
+    # u_regs.bus_rdata[3]_reg/RESET_B beside a diode
+    route_with_access_retries $out_dir/${prefix}_route.log $violations_report
     incr round
   }
   set left [antenna_nets $out_dir/${prefix}_$round.rpt]
