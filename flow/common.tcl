@@ -84,17 +84,18 @@ proc note {text} {
 # Buffer runs on failing setup paths
 # Repair on placement estimates can string dozens of buffers about 15 um
 # apart along a net that crosses a macro (outline B, run 7: about 50 on each
-# state-bank read-address bit, 200 ps each). The data part of every failing
-# path at the slow corner is walked, and each run of min_length or more
-# single buffers in a row is returned. Port buffers are kept.
-proc failing_buffer_runs {min_length} {
+# state-bank read-address bit, 200 ps each). The data part of every path
+# at the slow corner with less slack than the margin (0: every failing path)
+# is walked, and each run of min_length or more single buffers in a row is
+# returned. Port buffers are kept.
+proc failing_buffer_runs {min_length {slack_margin 0.0}} {
   set runs {}
   # Placement loads the slow corner alone, as the default scene
   set scene {}
   if {![catch {sta::find_scene slow} found] && $found ne "NULL" && $found ne ""} {
     set scene {-corner slow}
   }
-  set ends [find_timing_paths -path_delay max {*}$scene -slack_max 0.0 \
+  set ends [find_timing_paths -path_delay max {*}$scene -slack_max $slack_margin \
               -group_path_count 1000 -endpoint_path_count 1]
   foreach path_end $ends {
     set start [get_full_name [get_property $path_end startpoint]]

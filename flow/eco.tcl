@@ -215,9 +215,15 @@ proc repair_long_nets {max_wire_um report} {
 # Buffer chains on failing setup paths
 # ----------------------------------------------------------------------------
 
-# Runs of three or more buffers on failing paths (flow/common.tcl) are
-# removed and their nets buffered again.
-lassign [failing_buffer_runs 3] failing_ends chains
+# Runs of three or more buffers on paths with less than 0.3 ns of slack
+# (flow/common.tcl) are removed and their nets buffered again. Taken on the
+# failing paths alone, the step left outline A's run of 33 clkbuf_1 and
+# clkbuf_2 cells from u_smoother.st_we_reg to u_state0's din0[8] (+0.06 ns
+# on run 10's routes), which the repair around it then took to -0.47 ns
+# (run 12, third start). On run 10's routes the margin takes 156 endpoints
+# and 178 runs on A (25 and 29 without it), 96 and 73 on B (23 and 9).
+set buffer_run_margin_ns 0.3
+lassign [failing_buffer_runs 3 $buffer_run_margin_ns] failing_ends chains
 set chain_buffers [dict create]
 set chain_nets [dict create]
 foreach chain $chains {
@@ -231,7 +237,7 @@ foreach chain $chains {
     }
   }
 }
-note [format "  buffer chains: %d failing endpoints at the slow corner, %d runs of 3 or more buffers, %d buffers" \
+note [format "  buffer chains: %d endpoints under the margin at the slow corner, %d runs of 3 or more buffers, %d buffers" \
   $failing_ends [llength $chains] [dict size $chain_buffers]]
 
 # The buffers go before the incremental global route starts: removed under
