@@ -390,11 +390,128 @@ Violations after each iteration of the detailed route:
 against 25,943, 5,531, 4,720, 1,528, 828, 527, 321 and 258 after the
 third to tenth iterations of the first start on A: the route ended clean
 on both outlines, after 28 iterations (A) and 36 (B) against about 13,
-and by 07:40 both were in their first antenna round. Fill, GDS and a
-whole ``signoff run`` of each level follow the stage by script, in a build
-folder of their own; none of them had ended when this section was
-written, so the third start has no figures after the repair and no
-sign-off verdict yet.
+and by 07:40 both were in their first antenna round.
+
+7.1 Lost with the session, resumed
+----------------------------------
+
+The session that ran the third start ended at 07:54 with both outlines in
+their antenna rounds; nothing after the global route had been saved. The
+stage is now two (commit ``1d0bf84``): flow/eco.tcl ends with the saved
+global route (``5_3_eco_grt.odb``), and flow/eco_drt.tcl routes the nets
+without wires in detail (exactly the nets that the repair changed, since it
+destroyed their wires), saves the detailed route (``5_3_eco_drt.odb``),
+runs the antenna rounds and reports. It was run on the third start's saved
+global routes from 07:57 (7 threads each): the detailed routes repeated the
+first session's violation counts iteration for iteration and ended clean
+again (28 and 36 iterations).
+
+Outline B went on through its diode rounds, fill, GDS and sign-off. Outline
+A's diode rounds left ``_002799_`` over its ratio, as in the first start,
+and the buf_8 step's detailed route stopped at once:
+
+.. code-block:: text
+
+    [ERROR DRT-0218] Guide is not connected to design for net fw_st_wdata\[17\]
+    ... 49 nets in all, each routed, untouched by the step and spread over the core
+    Error: eco_drt.tcl, 62 DRT-0218
+
+In a session that has not run the incremental global route before, its
+start and end rewrote the guides of routed nets that it did not route
+again; the step had passed in the first start, where the repair had run
+the incremental route in the same session. The antenna and violation
+rounds (flow/antenna.tcl) now keep every signal net's guides around an
+incremental route and give them back to each net that still has its wire
+(commit ``97fdc87``). Resumed from the saved detailed route
+(``ECO_DRT_RESUME=1``), the first diode round then stopped with DRT-1231
+at ``u_regs.bus_rdata[3]_reg/RESET_B``: pin access was now computed with
+the diodes in place. The diode rounds' route now restarts past DRT-1231 as
+the buffer step's does (commit ``7362e72``). The second resume routed the
+net of that pin (``u_regs.ring_reset_n``) again, placed the diodes, put
+the buf_8 in front of ``u_sequencer.soft_wr_addr[1]_reg/D``, gave 16,812
+routed nets their guides back, and ended with no net over its antenna
+ratio at 10:22.
+
+7.2 Figures after the repair
+----------------------------
+
+The stage's own figures on its extraction of the repaired routes
+(``eco_drt_summary.rpt``; setup and TNS include the flow SDC's
+``set_max_delay`` on ``scan_en``, which sign-off does not time):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - run 10 (no stage)
+     - first start
+     - third start
+   * - A setup WNS at ss (ns)
+     - -0.875
+     - -0.526
+     - -0.470
+   * - A hold WNS ss / tt / ff (ns)
+     - -0.015 / -0.023 / -0.007
+     - +0.023 / -- / +0.006
+     - +0.076 / -0.000 / +0.011
+   * - A pins over the slew limit at ss
+     - 1,689
+     - 1,382
+     - 825
+   * - B setup WNS at ss (ns)
+     - -0.603
+     - -1.240
+     - -0.645
+   * - B hold WNS ss / tt / ff (ns)
+     - -0.046 / -0.071 / -0.067
+     - met
+     - +0.123 / +0.053 / +0.039
+   * - B pins over the slew limit at ss
+     - 1,921
+     - 1,235
+     - 847
+   * - nets over 4 times their half perimeter (A / B)
+     - --
+     - 33 / 33
+     - 18 / 20
+
+Outline A's worst path is now ``u_smoother.st_we_reg`` to
+``u_state0.u_macro/din0[8]`` (-0.470 ns): after three repair buffers it
+runs through 33 clkbuf_1 and clkbuf_2 cells (``wire3518`` to ``wire3486``,
+about 0.22 ns each) that the placement repair strung towards the state
+bank. On run 10's routes that path had +0.06 ns, so the buffer-run step,
+which took only failing paths, left it. Outline B's worst path is the
+Kalman filter's, ``u_forward.u_kalman.u_m1.p[22]_reg`` to
+``st_wdata[1]_reg`` (-0.645 ns, 12.52 ns of data through 30 cells, 1.1 ns
+of it in three repeaters on the way to the capture register).
+
+7.3 Sign-off of outline B
+-------------------------
+
+``signoff run signoff/pcc_narrow.toml -j 7`` on the filled and streamed
+third-start result of outline B (from a checkout whose signoff/pending
+still held run 10's rows; 43 minutes):
+
+.. code-block:: text
+
+    OPEN  electrical   13 of 19 items passed
+            fail slew/func/ss_100C_1v60: 847 pins over; worst _118380_/A1 1.619 ns (at most 0.5), _117068_/A1 1.436 ns
+            fail slew/func/tt_025C_1v80: 56 pins over; worst _118380_/A1 1.051 ns
+            fail slew/func/ff_n40C_1v95: 11 pins over; worst _118380_/A1 0.7283 ns
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/ss_100C_1v60: -0.64482 ns (at least 0), u_forward.u_kalman.u_m1.p[22]_reg/Q to
+                 u_forward.u_kalman.st_wdata[1]_reg/D; 19 of 21484 endpoints miss, by 3.958 ns in all
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row pcc_narrow:clocks: remove the row
+    PASS  drc          3 of 3 items passed, 2579 s
+    SIGNOFF FAIL pcc_narrow (not signed off): 27 passed; failed: clocks; open: slack, electrical
+
+Every check but slack and electrical passes: hold at every corner (worst
++0.039 ns), the clocks items (the failure is only the stale pending row),
+antenna, DRC with the kit's deck, LVS, structure, equivalence, RTL
+comparison and gate-level simulation. The slew misses fell from 1,235 to
+847 at ss, none over the capacitance limit.
 
 8 Not run, and next
 ===================
