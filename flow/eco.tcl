@@ -176,8 +176,11 @@ proc slew_violating_nets {report} {
     } else {
       set net [get_nets -quiet $name]
     }
+    # The database's name, with its escapes: the timer's drops them
+    # ("pass_taps[124]" against "pass_taps\[124\]"), and such a net was
+    # held from the long-net repair on outline A's third start of run 12
     if {$net ne ""} {
-      dict set nets [get_full_name $net] 1
+      dict set nets [[sta::sta_to_db_net $net] getName] 1
     }
   }
   close $handle
