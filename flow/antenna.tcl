@@ -47,6 +47,46 @@ proc end_incremental_keeping_guides {} {
   note [format "  incremental route: guides of %d routed nets that it did not route again given back" $restored]
 }
 
+# A cell of the given master (input A, output X) in front of one input pin:
+# it takes the pin's net at its input and drives the pin from a new net. The
+# names are the first free ones of the two prefixes. Placed on the pin's
+# cell, for legalize_only to move. Returns the new instance.
+proc cell_before_pin {master inst_prefix net_prefix iterm} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set index 0
+  while {[$block findInst $inst_prefix$index] ne "NULL"
+         || [$block findNet $net_prefix$index] ne "NULL"} {
+    incr index
+  }
+  set cell [odb::dbInst_create $block $master $inst_prefix$index]
+  $cell setLocation {*}[[$iterm getInst] getLocation]
+  $cell setPlacementStatus PLACED
+  set out [odb::dbNet_create $block $net_prefix$index]
+  $out setSigType [$net getSigType]
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out
+  $iterm disconnect
+  $iterm connect $out
+  return $cell
+}
+
+# Legalization of the given new cells alone: every other placed cell is
+# locked around it
+proc legalize_only {added} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc antenna_nets {report} {
   set nets {}
   set handle [open $report]
@@ -161,7 +201,6 @@ proc antenna_buffers {report} {
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
   start_incremental_keeping_guides
   set added {}
-  set index 0
   foreach entry [antenna_gate_pins $report] {
     lassign $entry net_name pin_name
     set net [$block findNet $net_name]
@@ -176,19 +215,8 @@ proc antenna_buffers {report} {
     if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
       error "antenna report names $pin_name on $net_name, which is not on that net"
     }
-    while {[$block findInst antenna_buffer_$index] ne "NULL"
-           || [$block findNet antenna_buffer_net_$index] ne "NULL"} {
-      incr index
-    }
-    set buffer [odb::dbInst_create $block $master antenna_buffer_$index]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set out [odb::dbNet_create $block antenna_buffer_net_$index]
-    $out setSigType [$net getSigType]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out
-    $iterm disconnect
-    $iterm connect $out
+    set buffer [cell_before_pin $master antenna_buffer_ antenna_buffer_net_ $iterm]
+    set index [string range [$buffer getName] [string length antenna_buffer_] end]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -196,18 +224,8 @@ proc antenna_buffers {report} {
     lappend added $buffer
     note [format "  antenna: antenna_buffer_%d (buf_8) in front of %s on %s" $index $pin_name $net_name]
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
   global_connect
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_only $added
   # The router's pin access of the cells beside a new buffer is stale: with
   # their wires kept, the first trial stopped with DRT-1231 on a register
   # beside the buffer (u_regs.bus_rdata[3]_reg/RESET_B). Nets of every cell

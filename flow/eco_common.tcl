@@ -32,3 +32,17 @@ proc report_electrical {title} {
   set cap  [sta::max_capacitance_violation_count]
   note [format "  %s: %d pins over their slew limit, %d over their capacitance limit" $title $slew $cap]
 }
+
+# Extraction of the routed wires at the three rule sets, written as
+# PREFIX_slow/typ/fast.spef in the output folder and read for timing
+proc extract_and_read {out_dir prefix} {
+  set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  define_process_corner -ext_model_index 0 X
+  foreach {corner rules} {slow max typ nom fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $out_dir/${prefix}_$corner.spef
+  }
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner $out_dir/${prefix}_$corner.spef
+  }
+}

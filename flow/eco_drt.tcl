@@ -92,15 +92,7 @@ write_db $out_dir/5_3_eco.odb
 # Figures after the repair, on wires extracted again
 # ----------------------------------------------------------------------------
 
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {corner rules} {slow max typ nom fast min} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $out_dir/eco_$corner.spef
-}
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $out_dir/eco_$corner.spef
-}
+extract_and_read $out_dir eco
 
 # The SDC is read once the wires are extracted, as in the repair stage
 set ::clock_tree_built 1

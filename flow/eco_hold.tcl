@@ -83,7 +83,6 @@ note [format "  hold misses: %d endpoints" [dict size $misses]]
 start_incremental_keeping_guides
 set added {}
 set changed [dict create]
-set index 0
 dict for {name entry} $misses {
   lassign $entry slack corner
   set pin [get_pins $name]
@@ -105,38 +104,18 @@ dict for {name entry} $misses {
     note [format "    %s: hold %.4f ns at %s left, not a cell input the database names" $name $slack $corner]
     continue
   }
-  while {[$block findInst eco_hold_$index] ne "NULL" || [$block findNet eco_hold_net_$index] ne "NULL"} {
-    incr index
-  }
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] eco_hold_$index]
-  $cell setLocation {*}[$inst getLocation]
-  $cell setPlacementStatus PLACED
-  set out [odb::dbNet_create $block eco_hold_net_$index]
-  $out setSigType [$net getSigType]
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $out
-  $iterm disconnect
-  $iterm connect $out
+  set cell [cell_before_pin [[ord::get_db] findMaster $master_name] eco_hold_ eco_hold_net_ $iterm]
+  set out [$iterm getNet]
   lappend added $cell
   dict set changed [$net getName] $net
   dict set changed [$out getName] $out
-  note [format "    %s: hold %.4f ns at %s, setup slack %.3f ns at ss: eco_hold_%d (%s)" \
-    $name $slack $corner $setup_slack $index $master_name]
+  note [format "    %s: hold %.4f ns at %s, setup slack %.3f ns at ss: %s (%s)" \
+    $name $slack $corner $setup_slack [$cell getName] $master_name]
 }
 global_connect
 
-# Only the new cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Only the new cells move (flow/antenna.tcl)
+legalize_only $added
 check_placement -verbose
 
 foreach net [dict values $changed] {
@@ -160,15 +139,7 @@ write_db $out_dir/5_4_eco_hold.odb
 # Figures on wires extracted again
 # ----------------------------------------------------------------------------
 
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {corner rules} {slow max typ nom fast min} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $out_dir/eco_hold_$corner.spef
-}
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $out_dir/eco_hold_$corner.spef
-}
+extract_and_read $out_dir eco_hold
 report_corner_slack $summary "after the delay cells, extracted"
 report_typical
 report_electrical "after the delay cells, extracted"
