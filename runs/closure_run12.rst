@@ -513,25 +513,159 @@ antenna, DRC with the kit's deck, LVS, structure, equivalence, RTL
 comparison and gate-level simulation. The slew misses fell from 1,235 to
 847 at ss, none over the capacitance limit.
 
+7.4 Sign-off of outline A
+-------------------------
+
+``signoff run signoff/pcc.toml -j 7`` on the filled and streamed
+third-start result of outline A (same checkout as section 7.3; 43
+minutes):
+
+.. code-block:: text
+
+    OPEN  electrical   13 of 19 items passed
+            fail slew/func/ss_100C_1v60: 825 pins over; worst wire13285/A 1.3 ns (at most 0.5), ANTENNA_854/DIODE 1.255 ns
+            fail slew/func/tt_025C_1v80: 68 pins over; worst wire13285/A 0.8953 ns
+            fail slew/func/ff_n40C_1v95: 14 pins over; worst wire13285/A 0.629 ns
+    OPEN  slack        39 of 42 items passed
+            fail setup/func/ss_100C_1v60: -0.46963 ns (at least 0), u_smoother.st_we_reg/Q to u_state0.u_macro/din0[8];
+                 16 of 21479 endpoints miss, by 3.313 ns in all
+            fail hold/func/tt_025C_1v80: -0.000466 ns (at least 0), u_sequencer.fw_sym_count[4]_reg/Q to
+                 u_forward.u_far_regen.sym_limit[4]_reg/D; 1 of 21475 endpoints miss, by 0.000466 ns in all
+    FAIL  antenna      1 of 2 items passed
+            fail pending/*: nothing fails under the pending row pcc:antenna: remove the row
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row pcc:clocks: remove the row
+    PASS  drc          3 of 3 items passed, 2564 s
+    FAIL  record       16 of 17 items passed
+            fail setup_slack_ns: -0.46963, recorded as -0.87532 (within 0.25)
+    SIGNOFF FAIL pcc (not signed off): 24 passed; failed: antenna, clocks, record; open: slack, electrical
+
+Antenna and clocks fail only on the checkout's stale pending rows; record
+fails because the setup figure differs from run 10's in runs/signoff.csv
+(this run was not ``--record``). Structure, equivalence, RTL comparison
+and gate-level simulation pass again: the stage kept ``scan_en`` on its
+port. The worst slew pin, ``wire13285/A``, sits on ``net13285``, which the
+repair's incremental route took 1,396 um for a half perimeter of 263 um.
+The hold miss at tt (0.5 ps) is the stage's figure as well (section 7.2).
+
 8 Not run, and next
 ===================
 
 - No ``make signoff`` ran in run 12: every start of the repair stage read
-  run 10's routed databases, and the sign-off of section 3 read the first
-  start's results from a build folder of its own. A clean-checkout ``make
-  signoff``, which now runs the stage, takes about 4.5 to 5 hours to GDS
-  without it, 1.5 to 2 hours for the stage and about an hour for sign-off.
-- The first start's outline-A setup path (section 3) runs through 37
-  small repeaters that the placement repair strung towards ``u_state0``;
-  the buffer-run step takes only the worst path of each endpoint failing
-  before the stage, and this path failed only after it. Taking runs on
-  paths within a margin of failing, or looking again after the repair,
-  was not tried.
+  run 10's routed databases, and the sign-offs of sections 3 and 7 read
+  the results from build folders of their own. The first clean-checkout
+  ``make signoff`` with the stage is run 13 (runs/closure_run13.rst).
+- Outline A's worst path runs through 33 small repeaters that the
+  placement repair strung towards ``u_state0``, on a path that had +0.06
+  ns before the stage, and the buffer-run step took only failing paths.
+  The step now takes every path with less than 0.3 ns of slack (section
+  9).
+- The hold miss at tt that the stage's detailed route left on outline A
+  gets a delay cell in a stage of its own (section 10).
+- Outline B's worst path is 12.5 ns of the Kalman filter's logic into
+  ``st_wdata[1]_reg``, whose last 1.1 ns are three repeaters on the way to
+  the register; moving the state write-data registers next to their logic
+  (their paths to the state bank have a cycle of their own) was not tried.
 - Outline B's ``scan_en`` tree is timed by the flow's ``set_max_delay``
-  and repaired for it (28 buffers, -1.071 ns in the stage's timing report
-  of the first start), while sign-off holds ``scan_en`` constant in both
-  modes and does not time it. The stage's worst figure there (-1.240 ns)
-  is the Kalman filter's path, as in sign-off.
-- The nets whose names carry escaped brackets may not be matched between
-  the timer's violator report and the database in ``repair_long_nets``;
-  such a net stays held and is not buffered. This was not counted.
+  and repaired for it (-0.339 ns in the third start's timing report),
+  while sign-off holds ``scan_en`` constant in both modes and does not
+  time it.
+- The long-net repair matched the timer's violator report against the
+  database by name, and the timer's names drop the database's escapes: on
+  outline A's third start one bus net (``pass_taps[124]``, 5 violating
+  pins before the repair) was held from the repair. The stage now looks
+  the database's name up through the timer (commit ``c4b4d58``); no start
+  has run with it.
+- The slew misses are counted per pin, and antenna diodes count. Sign-off's
+  slew report of outline A (ss, ``func``) read against the final netlist
+  by a one-off script (not kept): 787 of the listed cell pins resolve to
+  153 nets, up to 14 pins a net, most of them diodes (``net13131``,
+  ``net13285``); 182 listed pins were not resolved (names with escapes),
+  and the list's count differs from sign-off's 825, which was not
+  explained. The misses sit on a few hundred nets at most.
+
+9 Fourth start, outline A: buffer runs within 0.3 ns of failing
+================================================================
+
+The buffer-run step now takes every path with less than 0.3 ns of slack
+at ss (commit ``7eb15ef``). Counted on run 10's routes and extraction
+before the start (a one-off session calling the step's search):
+
+.. code-block:: text
+
+    outline A  margin 0.0: 25 endpoints, 29 runs    margin 0.3: 156 endpoints, 178 runs    margin 0.5: 219 endpoints, 244 runs
+    outline B  margin 0.0: 23 endpoints,  9 runs    margin 0.3:  96 endpoints,  73 runs    margin 0.5: 171 endpoints, 146 runs
+
+At 0.3 ns the step takes outline A's run of 33 cells to ``u_state0``
+(``wire3518`` to ``wire3486``) and about a dozen runs of 26 to 38 small
+repeaters on the state banks' data inputs. The fourth start runs on run
+10's outline A from 10:37 (7 threads, ``nice 10``, beside run 13). The
+stage's summary:
+
+.. code-block:: text
+
+    buffer chains: 156 endpoints under the margin at the slow corner, 178 runs of 3 or more buffers, 673 buffers
+    37 merged nets made again
+    after chain removal, extracted and estimated
+      slow   setup WNS    0.019 ns  TNS      0.000 ns  hold WNS   -0.015 ns  TNS     -0.015 ns
+    1622 cells added, resized, moved or turned; nets with changed pins 1187, without wires 743,
+      with wires the router cannot read 2356; 6038 nets to route again
+    guides over 1.25 times their ancestors' extent: 710 nets given the ancestors' guides
+
+Setup after the chain removal reads +0.019 ns on the mixed extracted and
+estimated wires (first start: -0.103 ns). The detailed route reached 0
+violations after 22 iterations:
+
+.. code-block:: text
+
+    23914 6507 5829 2204 1248 903 736 508 408 341 151 141 118 118 115 79 5 5 5 1 1 0
+
+Its antenna rounds, the hold stage, fill, GDS and sign-off follow by
+script; none of them had ended when this section was written.
+
+10 Hold stage on the third start of outline A
+=============================================
+
+flow/eco_hold.tcl (commit ``fa0fee2``) reads the repaired database and its
+extraction, puts a delay cell in front of each endpoint that misses hold
+at any corner if the endpoint keeps 0.5 ns of setup slack at ss, legalizes
+the new cells with every other cell locked, routes the changed nets with
+the other nets' guides kept, and extracts again. On the third start's
+outline A (4 threads, from 10:53, 14 minutes):
+
+.. code-block:: text
+
+    after the repair stage, extracted
+      typ    setup WNS    3.238 ns  TNS      0.000 ns  hold WNS   -0.000 ns  TNS     -0.000 ns
+      hold misses: 1 endpoints
+        u_forward.u_far_regen.sym_limit[4]_reg/D: hold -0.0005 ns at typ, setup slack 6.857 ns at ss:
+          eco_hold_0 (sky130_fd_sc_hd__buf_1)
+      1 delay cells added, 2 nets routed again
+    after the delay cells, extracted
+      slow   setup WNS   -0.470 ns  TNS     -4.774 ns  hold WNS    0.076 ns  TNS      0.000 ns
+      fast   setup WNS    4.229 ns  TNS      0.000 ns  hold WNS    0.011 ns  TNS      0.000 ns
+      typ    setup WNS    3.238 ns  TNS      0.000 ns  hold WNS    0.020 ns  TNS      0.000 ns
+      after the delay cells, extracted: 825 pins over their slew limit, 0 over their capacitance limit
+
+Its first try named the endpoint by the timer's name, which drops the
+database's escapes, and found no cell; the cell is now found through the
+timer. Fill, GDS and ``signoff run signoff/pcc.toml -j 7`` followed, from a
+checkout of ``fa0fee2`` (whose signoff/pending holds the third start's
+rows):
+
+.. code-block:: text
+
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/ss_100C_1v60: -0.46963 ns (at least 0), u_smoother.st_we_reg/Q to
+                 u_state0.u_macro/din0[8]; 16 of 21479 endpoints miss, by 3.313 ns in all
+    OPEN  electrical   13 of 19 items passed
+            fail slew/func/ss_100C_1v60: 825 pins over; worst wire13285/A 1.3 ns (at most 0.5)
+    PASS  drc          3 of 3 items passed, 3006 s
+    FAIL  record       16 of 17 items passed
+            fail setup_slack_ns: -0.46963, recorded as -0.87532 (within 0.25)
+    SIGNOFF FAIL pcc (not signed off): 26 passed; failed: record; open: slack, electrical
+
+Hold now passes at every corner on outline A (worst +0.011 ns); setup and
+slew are as before the stage. Record fails only because the run was not
+``--record`` and its setup figure differs from run 10's in
+runs/signoff.csv. The sign-off took 50 minutes beside the other runs.

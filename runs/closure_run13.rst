@@ -95,3 +95,24 @@ repair stage now closes those on the routed wires (run 12: the clocks
 check passes on both outlines, hold on outline B at every corner). Commit ``4eb0b05`` takes it out of the global-route stage,
 which is then run 10's again; the clock-tree stage keeps its own balance
 (flow/branches.tcl) and port-register step.
+
+4 Second start
+==============
+
+Started at 09:08 from a clean clone of commit ``4eb0b05`` on an empty
+build folder (``make -j2 THREADS=7 signoff`` at ``nice 5``). While its
+global route ran, the clone was moved forward to ``97fdc87`` and then
+``7362e72``, which change only the antenna and violation rounds
+(flow/antenna.tcl, read first by the detailed-route stage), the repair's
+detailed-route stage and records; synthesis to global route read the same
+content at all three commits. At 10:28 the make was stopped 33 minutes (B) and
+24 minutes (A) into the detailed route and started again in the same clone and build
+folder, so that the make that runs every later stage reads the Makefile of
+``7362e72``; its content stamps matched every finished stage, and it went
+on from the detailed route. Every stage from the detailed route on runs
+the scripts of ``7362e72``.
+
+Synthesis, placement and the clock tree of both outlines took 13 minutes;
+global route ended at 09:55 (outline B) and 10:04 (A). The detailed
+route, the repair stage, fill, GDS, sign-off of both levels and the views
+follow; none of them had ended when this section was written.

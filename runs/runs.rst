@@ -428,3 +428,39 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 0 (kit deck)
      - 33 nets detoured; 1,235 slew pins; clocks pass; fails only slack and electrical
+   * - 12
+     - closure_run12
+     - repair stage, third start (long-net bound on slew violators only), outline A, resumed from its saved detailed route, then sign-off
+     - -0.470
+     - -3.313
+     - -0.0005 (tt)
+     - --
+     - see record
+     - 18 nets detoured; 825 slew pins; structure, equivalence, RTL, gatesim, clocks and antenna pass
+   * - 12
+     - closure_run12
+     - the same, outline B
+     - -0.645
+     - -3.958
+     - +0.039 (worst of all corners)
+     - --
+     - 0 (kit deck)
+     - 20 nets detoured; 847 slew pins; fails only slack and electrical
+   * - 13
+     - closure_run13
+     - clean-checkout make signoff, first start (global route balanced the clock branches again)
+     - -0.798 (A), -1.576 (B) at global route
+     - -8.50, -4.08
+     - -0.066 (A, ff), +0.003 (B, ff)
+     - 0 (A), 84 (B)
+     - --
+     - stopped: detailed route on late buffers left driving nothing (DRT-0222); balance taken out of global route
+   * - 12
+     - closure_run12
+     - hold stage on the third start of outline A (one buf_1 at a 0.5 ps miss at tt), then sign-off
+     - -0.470
+     - -3.313
+     - +0.011 (worst of all corners)
+     - --
+     - 0 (kit deck)
+     - fails only slack (setup) and electrical (825 slew pins); record differs from run 10

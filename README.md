@@ -35,47 +35,53 @@ run 10's build (runs/closure_run11.rst, section 2); its figures equal run
 (Run 10's plain run also failed gatesim and drc on two pending rows under
 which nothing failed any more; those rows were removed.)
 
-The commits after `7f33caa` change the clock-tree and global-route stages
-(clock branches balanced by flow/branches.tcl, again on routed wires at
-global route; runs/closure_run10.rst sections 4.2 and 4.3), the detailed
-route's antenna rounds (flow/antenna.tcl), the post-route repair stage
-(flow/eco.tcl, flow/eco_guides.tcl) and records. The clock-tree and
-global-route changes have been run through global route only; none of
-these changes has run in a whole `make signoff`.
+Since release 1.0 the post-route repair stage (flow/eco.tcl with its
+detailed route flow/eco_drt.tcl) repairs the routed database on its
+extracted wires: buffer runs on near-failing paths, port-register clock
+delays, clock-slew buffers, slew, capacitance, setup and hold at ss, tt
+and ff, with route guides built from each changed net's ancestors
+(flow/eco_guides.tcl). `make signoff` runs it (`ECO ?= 1`; `ECO=0` leaves
+it out), followed by a hold stage (flow/eco_hold.tcl) for the hold misses
+its route leaves. Run 12 ran the stage on run 10's routed databases; its
+third start was filled, streamed and judged by a whole `signoff run` of
+each level (not `make signoff`, not `--record`; runs/closure_run12.rst,
+section 7):
 
-Run 12 (runs/closure_run12.rst) ran the post-route repair stage on run
-10's routed databases, with route guides built from each changed net's
-ancestors, then fill, GDS and a whole `signoff run` of each level (not
-`make signoff`, and not `--record`):
-
-| level | verdict (run 12, first start) | checks that fail |
+| level | verdict (run 12, third start) | checks that fail |
 |---|---|---|
-| `pcc` (outline A) | SIGNOFF FAIL, 20 passed | slack, electrical; structure, equiv, rtl, gatesim (scan_en lost by the stage, since fixed); clocks and antenna only on stale pending rows; record (figures differ from run 10's) |
-| `pcc_narrow` (outline B) | SIGNOFF FAIL, 26 passed | slack, electrical; clocks only on a stale pending row; record (figures differ from run 10's) |
+| `pcc` (outline A) | SIGNOFF FAIL, 24 passed | slack (setup -0.470 ns, hold -0.0005 ns at tt), electrical (825 slew pins at ss); antenna and clocks only on stale pending rows of the checkout; record (figures differ from run 10's) |
+| `pcc_narrow` (outline B) | SIGNOFF FAIL, 27 passed | slack (setup -0.645 ns), electrical (847 slew pins at ss); clocks only on a stale pending row |
 
-Against run 10, the stage closes the clock checks on both outlines (port
-skew and clock slew) and the antenna net on outline A, the kit's DRC deck
-stays clean on both GDS, and outline B passes every functional check;
-outline A setup goes from -0.875 to -0.526 ns, the slew misses from 1,689
-to 1,382 (A) and 1,921 to 1,235 (B). Outline B setup goes from -0.603 to
--1.240 ns, and outline A misses hold at tt by 31 ps. On outline A the
-stage had renamed the `scan_en` port's net while removing a buffer run,
-which the netlist left unconnected (structure, equivalence, RTL and
-gate-level simulation failed); the stage now keeps the name and stops on
-such a port. A second start that also timed the typical corner and
-buffered every wire over 450 um changed 7,935 nets on outline A and its
-detailed route did not converge (1,765 violations after ten iterations);
-it was stopped. A third start, with the bound only on the nets still over
-the limit on their extracted wires (61 on A, 84 on B; 5,946 and 6,159
-nets to route again), ended its detailed route with no violation on both
-outlines (after 28 and 36 iterations) and was in its antenna rounds when
-this commit was made; it has no figures after the repair and has not been
-signed off (runs/closure_run12.rst, section 7).
+Against run 10 the stage closes the clocks check (port-register skew and
+clock slew) on both outlines and the antenna net of outline A; hold passes
+at every corner on outline B; setup goes from -0.875 to -0.470 ns (A) and
+-0.603 to -0.645 ns (B); the slew misses at ss fall from 1,689 to 825 (A)
+and 1,921 to 847 (B). DRC with the kit's deck, LVS, structure,
+equivalence, RTL comparison and gate-level simulation pass on both
+outlines.
+
+The hold stage (flow/eco_hold.tcl), run on the third start's outline A,
+put one buf_1 in front of the one endpoint that missed hold at tt (0.5
+ps); `signoff run signoff/pcc.toml` on its filled and streamed result
+then found hold met at every corner, and failed only setup (-0.470 ns)
+and electrical (825 slew pins) among the design's checks
+(runs/closure_run12.rst, section 10).
+
+Run 13 (runs/closure_run13.rst) is the first clean-checkout `make
+signoff` with the repair stage. Its first start (commit `1d0bf84`) stopped
+in detailed route on clock buffers that the global-route stage had left
+driving nothing; that stage no longer balances the clock branches (it
+cost 0.4 to 0.8 ns of setup at global route), and the port-register step
+removes such buffers. The second start runs the scripts of commit
+`7362e72` from detailed route on; it had not ended at this commit and has
+no figures yet. A fourth start of the repair stage on run 10's outline A,
+with buffer runs taken on every path within 0.3 ns of failing (commit
+`7eb15ef`), had not ended either (runs/closure_run12.rst, section 9).
 
 The own checks passed on run 10's final netlists and databases: scan shift
 through all 8 chains of each outline, the X check, the pin comparison of
 the two outlines and the floorplan check of each outline
-(runs/closure_run10.rst section 5).
+(runs/closure_run10.rst section 5). They have not run on run 12's results.
 
 Closed:
 
@@ -85,12 +91,15 @@ Closed:
 - self-checking testbench: 16 bench items pass on the RTL (signoff bench),
   coverage 99.41% of lines and 99.14% of branches
 - gatesim passes on the synthesized netlist and on the final netlists of
-  both outlines of run 10, from every start the command uses
-- DRC with the kit's deck: no marker on either GDS of run 10 (the npc.2
-  pairs of runs 7 and 8 are gone with `and2_0`)
+  both outlines of run 10 and of run 12's third start, from every start
+  the command uses
+- DRC with the kit's deck: no marker on either GDS of run 10 or of run
+  12's third start (the npc.2 pairs of runs 7 and 8 are gone with `and2_0`)
 - equivalence, crossings, LVS (SRAMs as the kit's black boxes), routing,
-  grid, static IR drop (0.068% on each rail), power and placement pass on
-  both levels; antenna passes on outline B
+  grid, static IR drop (0.068% on each rail in run 10), power and
+  placement pass on both levels; antenna passes on outline B in run 10 and
+  on both outlines in run 12's third start; clocks pass on both outlines
+  in run 12's third start
 - surviving mutants: 5 proved unable to reach a port, 108 proved unable to
   take effect, 93 proved at the filter level with a free product function,
   12 proved at the block level for the state-bank order; the assumptions
@@ -103,31 +112,29 @@ Closed:
 
 Open, each with its figure and cause in signoff/pending (the attempts on
 each are listed in runs/closure_run11.rst, section 5, and
-runs/closure_run12.rst); the pending rows give run 12's figures, run 10's
-are in the table below:
+runs/closure_run12.rst, sections 5 and 7); the pending rows give run 12's
+third-start figures, run 10's are in the table below:
 
-- slack: run 12, outline A setup -0.526 ns (21 endpoints, a run of 37
-  small repeaters from the placement repair to a state bank's data input)
-  and hold -0.031 ns at tt (3 endpoints); outline B setup -1.240 ns (44
-  endpoints, the Kalman filter's state write data), hold met. Run 10:
-  A -0.875 ns, B -0.603 ns, hold -0.007 to -0.071 ns
-- electrical: run 12, 1,382 (A) and 1,235 (B) pins over the 0.5 ns slew
-  limit at ss, on long nets driven by strong repair buffers and routed 1.0
-  to 3.4 times their half perimeter (run 10: 1,689 and 1,921)
-- outline A, run 12: structure, equivalence, RTL comparison and gate-level
-  simulation failed because the repair stage left `scan_en` unconnected;
-  fixed in the stage, whose later starts are not yet signed off
-- clocks (both outlines) and antenna (outline A) pass in run 12, where the
-  repair stage ran; in release 1.0 (run 10, no repair stage) they failed:
-  port registers of clk up to 0.930 ns (A) and 0.571 ns (B) from their
-  mean arrival, clock slew up to 316 ps (A) and 248 ps (B) at tt, and one
-  net over the antenna ratio on outline A
-- the post-route repair stage (flow/eco.tcl) routed clean in run 12's
-  first start (no detailed-route violation, no antenna net, no marker from
-  the kit's deck), so `make signoff` now runs it (`ECO ?= 1`, `ECO=0`
-  leaves it out); its second start's route did not converge, its third
-  start had not ended at this commit, and it has not yet run inside a
-  whole `make signoff`, which it lengthens by about 1.5 to 2 hours
+- slack: outline A setup -0.470 ns (16 endpoints; `u_smoother.st_we_reg`
+  to `u_state0`'s din0[8] through 33 clkbuf_1 and clkbuf_2 cells that the
+  placement repair strung there), hold met at every corner after the
+  hold stage (0.5 ps short at tt on one endpoint without it); outline B
+  setup -0.645 ns (19 endpoints; the Kalman filter's state write data,
+  12.5 ns of logic), hold met at every corner. Run 10: A -0.875 ns, B
+  -0.603 ns, hold -0.007 to -0.071 ns
+- electrical: 825 (A) and 847 (B) pins over the 0.5 ns slew limit at ss,
+  68 and 56 at tt, 14 and 11 at ff, none over a capacitance limit: long
+  nets driven by strong repair buffers and routed 1.0 to 3.4 times their
+  half perimeter, some sent round crowded gcells by the repair's
+  incremental route (run 10: 1,689 and 1,921 at ss)
+- clocks (both outlines) and antenna (outline A) failed in release 1.0
+  (run 10, no repair stage): port registers of clk up to 0.930 ns (A) and
+  0.571 ns (B) from their mean arrival, clock slew up to 316 ps (A) and
+  248 ps (B) at tt, and one net over the antenna ratio on outline A; they
+  pass in run 12's third start
+- the repair stage has not yet run inside a whole `make signoff` (run 13,
+  in progress at this commit); the own checks and the hand-off views have
+  not run on its results
 - the Liberty models carry none of the SDC's 5% derates, so they read 0.16
   to 0.46 ns optimistic against flat timing on run 10 (runs/views.rst,
   section 9)
@@ -138,16 +145,19 @@ are in the table below:
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`379e1fc` with an empty HOME and 4 threads, beside two repair-stage runs
-of 7 threads each: 4 passed, 0 failed in 1,153 s (sign-off function
-checks 382 s, flow to global placement 566 s, early sign-off 138 s and
-67 s). The commits after it change the repair stage (flow/eco.tcl, which
-continuous integration does not run), records and documents.
+`fa0fee2` with an empty HOME and 4 threads, beside run 13 and the repair
+stage's fourth start (7 threads each): 4 passed, 0 failed in 1,068 s
+(sign-off function checks 473 s, flow to global placement 430 s, early
+sign-off 119 s and 46 s). The commits after it change the repair and hold
+stages (which continuous integration does not run), records and
+documents.
 
 ## Targets and results
 
 Each target from the requirements against the figure measured on run 10
-(commit `7f33caa`, runs/closure_run10.rst), unless another run is named.
+(commit `7f33caa`, runs/closure_run10.rst, release 1.0), unless another
+run is named. The repair stage's figures on run 10's routes (run 12) are
+under Status above.
 
 | target | required | measured | run |
 |---|---|---|---|
