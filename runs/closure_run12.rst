@@ -669,3 +669,10 @@ Hold now passes at every corner on outline A (worst +0.011 ns); setup and
 slew are as before the stage. Record fails only because the run was not
 ``--record`` and its setup figure differs from run 10's in
 runs/signoff.csv. The sign-off took 50 minutes beside the other runs.
+
+The layouts after fill, written by flow/finish.tcl and scaled to 720
+pixels with ImageMagick, are doc/images/run12_final_a.png (third start
+and hold stage) and doc/images/run12_final_b.png (third start). The
+sign-off reports' excerpts of both results are in runs/excerpts_run12.rst
+(scripts/excerpts.py); its global-route overflow is run 10's, whose routes
+the stage repaired.
