@@ -676,3 +676,35 @@ and hold stage) and doc/images/run12_final_b.png (third start). The
 sign-off reports' excerpts of both results are in runs/excerpts_run12.rst
 (scripts/excerpts.py); its global-route overflow is run 10's, whose routes
 the stage repaired.
+
+11 Attempts added by the later starts
+=====================================
+
+Section 5's table gains these rows; each was signed off except where
+said.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - check
+     - attempt (section)
+     - effect in sign-off
+   * - slack, setup
+     - 6. Long-net bound on the slew violators only, guides replaced from
+       1.25 times the ancestors' extent (third start, section 7)
+     - outline A -0.526 (first start) to -0.470 ns; outline B -1.240 to
+       -0.645 ns (run 10: -0.603 ns)
+   * - slack, setup
+     - 7. Buffer runs taken on every path within 0.3 ns of failing
+       (fourth start, section 9)
+     - outline A only; not yet signed off at this record
+   * - slack, hold
+     - 5. Hold stage after the repair's route (section 10)
+     - outline A met at every corner (tt -0.0005 to +0.020 ns in the
+       stage, +0.011 ns worst in sign-off); outline B met without it
+   * - electrical
+     - 5. Long-net bound (450 um) on the nets still over the slew limit
+       on their extracted wires (third start, section 7)
+     - slew misses at ss 1,382 to 825 (A) and 1,235 to 847 (B), no
+       capacitance miss
