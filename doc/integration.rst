@@ -395,10 +395,10 @@ Release 1.0 is commit ``7f33caa`` with run 10's views: ``signoff run
 
 The post-route repair stage, which is to clear the slack, electrical and
 clock misses, was run on run 10's routes of both outlines (runs 11 and
-12). With route guides built from each changed net's ancestors (run 12),
-filled, streamed and signed off, it passed the clock checks on both
-outlines and the antenna check on outline A, left the kit's DRC deck
-clean, and gave setup -0.526 ns (A) and -1.240 ns (B) with 1,382 and
-1,235 slew misses at ss; on outline A it had left the ``scan_en`` port
-unconnected, which the stage now prevents. ``make signoff`` now runs the
-stage; the views above are still run 10's.
+12). Its third start of run 12, filled, streamed and signed off, passes
+the clock checks on both outlines, the antenna check on outline A, the
+kit's DRC deck, LVS and every functional check, and gives setup -0.470 ns
+(A) and -0.645 ns (B) with 825 and 847 slew misses at ss; with the hold
+stage that follows it (flow/eco_hold.tcl), hold is met at every corner on
+both outlines. ``make signoff`` now runs both stages; the views above are
+still run 10's.
