@@ -110,7 +110,9 @@ content at all three commits. At 10:28 the make was stopped 33 minutes (B) and
 folder, so that the make that runs every later stage reads the Makefile of
 ``7362e72``; its content stamps matched every finished stage, and it went
 on from the detailed route. Every stage from the detailed route on runs
-the scripts of ``7362e72``.
+the scripts of ``7362e72``: the repair stage without the buffer-run margin
+(``7eb15ef``) and without the hold stage (``fa0fee2``), which came later
+and are not in this run.
 
 Synthesis, placement and the clock tree of both outlines took 13 minutes;
 global route ended at 09:55 (outline B) and 10:04 (A). The detailed
