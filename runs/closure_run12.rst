@@ -620,8 +620,17 @@ violations after 22 iterations:
 
     23914 6507 5829 2204 1248 903 736 508 408 341 151 141 118 118 115 79 5 5 5 1 1 0
 
-Its antenna rounds, the hold stage, fill, GDS and sign-off follow by
-script; none of them had ended when this section was written.
+The antenna rounds left ``_002799_`` after three diode rounds, as before;
+the buf_8 step gave 16,843 routed nets their guides back after its
+incremental route (the fix of section 7.1 at work in a fresh session) and
+left no net over its ratio; 17 changed nets came back over four times
+their half perimeter. The stage saved its database and its three
+extractions, then stopped before its figures with a Tcl error ("can't
+read group_path_count"): its scripts in the run's folder had been
+replaced by the next commit's while it ran, and OpenROAD reads the stage
+script as it goes. The figures come from the hold stage instead, which
+reads the same database and extractions; it was started at 12:27,
+followed by fill, GDS and sign-off.
 
 10 Hold stage on the third start of outline A
 =============================================
