@@ -627,8 +627,9 @@ left no net over its ratio; 17 changed nets came back over four times
 their half perimeter. The stage saved its database and its three
 extractions, then stopped before its figures with a Tcl error ("can't
 read group_path_count"): its scripts in the run's folder had been
-replaced by the next commit's while it ran, and OpenROAD reads the stage
-script as it goes. The figures come from the hold stage instead, which
+replaced by the next commit's while it ran, and the error came where the
+new text differs from the old, so the session most likely read part of
+the new file (not checked further). The figures come from the hold stage instead, which
 reads the same database and extractions; it was started at 12:27,
 followed by fill, GDS and sign-off.
 
