@@ -115,6 +115,28 @@ the scripts of ``7362e72``: the repair stage without the buffer-run margin
 and are not in this run.
 
 Synthesis, placement and the clock tree of both outlines took 13 minutes;
-global route ended at 09:55 (outline B) and 10:04 (A). The detailed
-route, the repair stage, fill, GDS, sign-off of both levels and the views
-follow; none of them had ended when this section was written.
+global route ended at 09:55 (outline B) and 10:04 (A). Figures so far
+(stage summaries, slow corner unless named):
+
+- Outline B reads as run 10's outline B at every step so far: after the
+  global route's antenna repair setup -0.788 ns and 78 tracks of overflow,
+  and on the extracted detailed route setup -0.603 ns (TNS -5.707 ns),
+  hold -0.046 / -0.071 / -0.067 ns at ss / tt / ff and 1,921 pins over the
+  slew limit, each equal to run 10's. Its clock-tree stage is unchanged
+  since run 10 (runs/closure_run10.rst, section 4.3), and at a fixed
+  thread count the stages repeat exactly, so its repair stage is expected
+  to give the third start's result of run 12 (runs/closure_run12.rst,
+  section 7.3). The detailed route took 1 h 33 min with its antenna
+  rounds, to 12:01.
+- Outline A, with the clock-tree stage's own branch balance (commit
+  ``b984019``) and no balance at global route: after the global route's
+  repair setup -0.413 ns and hold -0.313 ns (ss) and -0.122 ns (ff), no
+  overflow; after its antenna repair setup -0.551 ns, hold -0.292 ns (ss).
+  Run 10's outline A had -0.373 ns and +0.157 ns there. The detailed
+  route ended clean after 38 iterations with its antenna rounds at 12:38:
+  the diode rounds left ``_002799_`` again, and the buf_8 step, in this
+  fresh session, gave 16,148 routed nets their guides back and left no
+  net over its ratio (the fix of runs/closure_run12.rst, section 7.1).
+
+The repair stage, fill, GDS, sign-off of both levels and the views follow;
+none of them had ended when this section was written.
