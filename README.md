@@ -74,8 +74,9 @@ driving nothing; that stage no longer balances the clock branches (it
 cost 0.4 to 0.8 ns of setup at global route), and the port-register step
 removes such buffers. The second start runs the scripts of commit
 `7362e72` from detailed route on (without the hold stage and the
-buffer-run margin, which came later); it had not ended at this commit and
-has no figures yet. A fourth start of the repair stage on run 10's outline A,
+buffer-run margin, which came later); both outlines had routed clean and
+were in the repair stage at this commit, with no sign-off figures yet
+(outline B repeats run 10's routes exactly). A fourth start of the repair stage on run 10's outline A,
 with buffer runs taken on every path within 0.3 ns of failing (commit
 `7eb15ef`), had not ended either (runs/closure_run12.rst, section 9).
 
