@@ -76,9 +76,10 @@ removes such buffers. The second start runs the scripts of commit
 `7362e72` from detailed route on (without the hold stage and the
 buffer-run margin, which came later); both outlines had routed clean and
 were in the repair stage at this commit, with no sign-off figures yet
-(outline B repeats run 10's routes exactly). A fourth start of the repair stage on run 10's outline A,
-with buffer runs taken on every path within 0.3 ns of failing (commit
-`7eb15ef`), had not ended either (runs/closure_run12.rst, section 9).
+(outline B repeats run 10's routes exactly). A fourth start of the
+repair stage on run 10's outline A, with buffer runs taken on every path
+within 0.3 ns of failing (commit `7eb15ef`), had not ended either
+(runs/closure_run12.rst, section 9).
 
 The own checks passed on run 10's final netlists and databases: scan shift
 through all 8 chains of each outline, the X check, the pin comparison of
