@@ -398,7 +398,8 @@ clock misses, was run on run 10's routes of both outlines (runs 11 and
 12). Its third start of run 12, filled, streamed and signed off, passes
 the clock checks on both outlines, the antenna check on outline A, the
 kit's DRC deck, LVS and every functional check, and gives setup -0.470 ns
-(A) and -0.645 ns (B) with 825 and 847 slew misses at ss; with the hold
+(A; -0.446 ns in its fourth start) and -0.645 ns (B) with 825 and 847
+slew misses at ss; with the hold
 stage that follows it (flow/eco_hold.tcl), hold is met at every corner on
 both outlines. ``make signoff`` now runs both stages; the views above are
 still run 10's.

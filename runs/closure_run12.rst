@@ -631,7 +631,37 @@ replaced by the next commit's while it ran, and the error came where the
 new text differs from the old, so the session most likely read part of
 the new file (not checked further). The figures come from the hold stage instead, which
 reads the same database and extractions; it was started at 12:27,
-followed by fill, GDS and sign-off.
+followed by fill, GDS and sign-off:
+
+.. code-block:: text
+
+    after the repair stage, extracted
+      slow   setup WNS   -0.446 ns  TNS     -2.825 ns  hold WNS    0.083 ns  TNS      0.000 ns
+      fast   setup WNS    4.232 ns  TNS      0.000 ns  hold WNS    0.007 ns  TNS      0.000 ns
+      typ    setup WNS    3.239 ns  TNS      0.000 ns  hold WNS    0.011 ns  TNS      0.000 ns
+      hold misses: 0 endpoints
+
+``signoff run signoff/pcc.toml -j 7`` on the filled and streamed result,
+from a checkout of main whose signoff/pending held the third start's rows:
+
+.. code-block:: text
+
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/ss_100C_1v60: -0.44649 ns (at least 0), u_forward.u_kalman.late_fshift[0]_reg/Q to
+                 u_forward.u_kalman.st_wdata[1]_reg/D; 9 of 21479 endpoints miss, by 1.663 ns in all
+    OPEN  electrical   13 of 19 items passed
+            fail slew/func/ss_100C_1v60: 830 pins over; worst wire13387/A 1.31 ns (at most 0.5)
+            fail slew/func/tt_025C_1v80: 51 pins over
+            fail slew/func/ff_n40C_1v95: 2 pins over
+    PASS  drc          3 of 3 items passed, 2990 s
+    SIGNOFF FAIL pcc (not signed off): 26 passed; failed: record; open: slack, electrical
+
+The run of 33 repeaters to ``u_state0`` is gone from the failing paths:
+outline A's worst path is now the Kalman filter's state write data, as on
+outline B, and setup goes from -0.470 to -0.446 ns with 9 failing
+endpoints instead of 16 (1.663 ns in all instead of 3.313). The slew
+misses are about as before (830 against 825 at ss, 51 against 68 at tt, 2
+against 14 at ff); hold is met at every corner without a delay cell.
 
 10 Hold stage on the third start of outline A
 =============================================
@@ -708,7 +738,8 @@ said.
    * - slack, setup
      - 7. Buffer runs taken on every path within 0.3 ns of failing
        (fourth start, section 9)
-     - outline A only; not yet signed off at this record
+     - outline A -0.470 to -0.446 ns, 16 to 9 failing endpoints; the
+       worst path is now the Kalman filter's
    * - slack, hold
      - 5. Hold stage after the repair's route (section 10)
      - outline A met at every corner (tt -0.0005 to +0.020 ns in the

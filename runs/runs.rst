@@ -464,3 +464,12 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 0 (kit deck)
      - fails only slack (setup) and electrical (825 slew pins); record differs from run 10
+   * - 12
+     - closure_run12
+     - repair stage, fourth start (buffer runs within 0.3 ns of failing), outline A on run 10's routes, hold stage, then sign-off
+     - -0.446
+     - -1.663
+     - met at every corner
+     - --
+     - 0 (kit deck)
+     - 17 nets detoured; 830 slew pins; worst path now the Kalman filter's; fails only slack (setup) and electrical

@@ -50,12 +50,13 @@ section 7):
 | level | verdict (run 12, third start) | checks that fail |
 |---|---|---|
 | `pcc` (outline A) | SIGNOFF FAIL, 24 passed | slack (setup -0.470 ns, hold -0.0005 ns at tt), electrical (825 slew pins at ss); antenna and clocks only on stale pending rows of the checkout; record (figures differ from run 10's) |
+| `pcc` (outline A), fourth start and hold stage | SIGNOFF FAIL, 26 passed | slack (setup -0.446 ns), electrical (830 slew pins at ss); record (figures differ from run 10's) |
 | `pcc_narrow` (outline B) | SIGNOFF FAIL, 27 passed | slack (setup -0.645 ns), electrical (847 slew pins at ss); clocks only on a stale pending row |
 
 Against run 10 the stage closes the clocks check (port-register skew and
 clock slew) on both outlines and the antenna net of outline A; hold passes
-at every corner on outline B; setup goes from -0.875 to -0.470 ns (A) and
--0.603 to -0.645 ns (B); the slew misses at ss fall from 1,689 to 825 (A)
+at every corner on outline B; setup goes from -0.875 to -0.470 ns (A; -0.446 ns
+in the fourth start below) and -0.603 to -0.645 ns (B); the slew misses at ss fall from 1,689 to 825 (A)
 and 1,921 to 847 (B). DRC with the kit's deck, LVS, structure,
 equivalence, RTL comparison and gate-level simulation pass on both
 outlines.
@@ -76,10 +77,13 @@ removes such buffers. The second start runs the scripts of commit
 `7362e72` from detailed route on (without the hold stage and the
 buffer-run margin, which came later); both outlines had routed clean and
 were in the repair stage at this commit, with no sign-off figures yet
-(outline B repeats run 10's routes exactly). A fourth start of the
-repair stage on run 10's outline A, with buffer runs taken on every path
-within 0.3 ns of failing (commit `7eb15ef`), had not ended either
-(runs/closure_run12.rst, section 9).
+(outline B repeats run 10's routes exactly). The fourth start of the
+repair stage, on run 10's outline A with buffer runs taken on every path
+within 0.3 ns of failing (commit `7eb15ef`), followed by the hold stage,
+removed the run of 33 repeaters from the failing paths: setup -0.446 ns
+on 9 endpoints (the Kalman filter's state write data, as on outline B),
+hold met at every corner, 830 slew pins at ss (runs/closure_run12.rst,
+section 9; the row of the table above).
 
 The own checks passed on run 10's final netlists and databases: scan shift
 through all 8 chains of each outline, the X check, the pin comparison of
@@ -118,15 +122,17 @@ each are listed in runs/closure_run11.rst, section 5, and
 runs/closure_run12.rst, sections 5 and 7); the pending rows give run 12's
 third-start figures, run 10's are in the table below:
 
-- slack: outline A setup -0.470 ns (16 endpoints; `u_smoother.st_we_reg`
-  to `u_state0`'s din0[8] through 33 clkbuf_1 and clkbuf_2 cells that the
-  placement repair strung there), hold met at every corner after the
-  hold stage (0.5 ps short at tt on one endpoint without it); outline B
+- slack: outline A setup -0.446 ns (fourth start, 9 endpoints; the Kalman
+  filter's state write data; the third start's -0.470 ns ran through 33
+  small repeaters to `u_state0`, which the fourth start removed), hold
+  met at every corner after the hold stage (0.5 ps short at tt on one
+  endpoint without it); outline B
   setup -0.645 ns (19 endpoints; the Kalman filter's state write data,
   12.5 ns of logic), hold met at every corner. Run 10: A -0.875 ns, B
   -0.603 ns, hold -0.007 to -0.071 ns
-- electrical: 825 (A) and 847 (B) pins over the 0.5 ns slew limit at ss,
-  68 and 56 at tt, 14 and 11 at ff, none over a capacitance limit: long
+- electrical: 830 (A, fourth start; 825 in the third) and 847 (B) pins
+  over the 0.5 ns slew limit at ss, 51 and 56 at tt, 2 and 11 at ff, none
+  over a capacitance limit: long
   nets driven by strong repair buffers and routed 1.0 to 3.4 times their
   half perimeter, some sent round crowded gcells by the repair's
   incremental route (run 10: 1,689 and 1,921 at ss)
