@@ -403,3 +403,15 @@ slew misses at ss; with the hold
 stage that follows it (flow/eco_hold.tcl), hold is met at every corner on
 both outlines. ``make signoff`` now runs both stages; the views above are
 still run 10's.
+
+A new RTL freeze follows release 1.0 (runs/closure_run14.rst): the Kalman
+filter shifts and saturates its frequency step a cycle earlier, which takes
+4 ns of logic out of the worst path of both outlines above. Its netlist
+has 82,816 cells after synthesis and 647,680 um2 of standard cells after
+scan, so each outline, derived at 44% and 48% starting utilization, is
+0.46 um narrower: 3487.26 x 2189.60 um (A) and 3198.84 x 2189.60 um (B).
+The soft-symbol and state banks and the south pins centred on them
+(``soft_*`` and ``canc_*``) move west with the east edge by the same
+0.46 um; the decoder's strip stays 288.42 um wide. The views and figures
+of this document stay those of the run-9 freeze until a layout of the new
+freeze has been built and judged.

@@ -9,7 +9,9 @@ module pcc_booth_mult #(
   input  logic                    clk,
   input  logic signed [AW-1:0]    a,
   input  logic signed [BW-1:0]    b,
-  output logic signed [AW+BW-1:0] p
+  output logic signed [AW+BW-1:0] p,
+  // The carry-propagate sum that p takes at the next edge
+  output logic signed [AW+BW-1:0] p_early
 );
 
   localparam int W     = AW + BW;
@@ -260,8 +262,10 @@ module pcc_booth_mult #(
   // Stage 2: carry-propagate add
   // ---------------------------------------------------------------------------
 
+  assign p_early = row_sum_q + row_carry_q;
+
   always_ff @(posedge clk) begin
-    p <= row_sum_q + row_carry_q;
+    p <= p_early;
   end
 
 endmodule

@@ -471,7 +471,8 @@ module pcc_kalman_fwd
   //   9  detector
   //  10  updated variance, smoothing denominator;
   //      M1: effective gain x detector
-  //  11  smoothing denominator normalized, its reciprocal
+  //  11  smoothing denominator normalized, its reciprocal; frequency step
+  //      shifted and saturated
   //  12  M2: variance x reciprocal; phase and frequency, word 2k, tu 2k
   //  14  smoothing gain, word 2k+1
   //  15  progress, pass done
@@ -565,6 +566,7 @@ module pcc_kalman_fwd
   logic [16:0]        m1_a;
   logic [16:0]        m1_b;
   logic [33:0]        m1_product;
+  logic [33:0]        m1_early;
   logic [16:0]        m2_a;
   logic [16:0]        m2_b;
   logic [33:0]        m2_product;
@@ -611,10 +613,11 @@ module pcc_kalman_fwd
     .AW (17),
     .BW (17)
   ) u_m1 (
-    .clk (clk),
-    .a   (m1_a),
-    .b   (m1_b),
-    .p   (m1_product)
+    .clk     (clk),
+    .a       (m1_a),
+    .b       (m1_b),
+    .p       (m1_product),
+    .p_early (m1_early)
   );
 
   pcc_booth_mult #(
@@ -858,8 +861,18 @@ module pcc_kalman_fwd
 
   // correction = (effective gain x detector) >> K_SHIFT
   assign correction = m1_product[32:K_SHIFT];
-  assign step = $signed(correction) >>> late_fshift;
-  assign delta = (step[26:15] == '0 || step[26:15] == '1) ? step[15:0] : {step[26], {15{~step[26]}}};
+
+  // The frequency step is shifted and saturated in step 11, from the
+  // multiplier's sum a cycle before it reaches m1_product, so that step 12
+  // only adds and clamps. In one cycle from the product register, shift,
+  // saturation, addition and clamp took 12.5 ns at the slow corner and
+  // missed setup into st_wdata by up to 0.645 ns after routing.
+  assign step = $signed(m1_early[32:K_SHIFT]) >>> late_fshift;
+
+  always_ff @(posedge clk) begin
+    delta <= (step[26:15] == '0 || step[26:15] == '1) ? step[15:0] : {step[26], {15{~step[26]}}};
+  end
+
   assign freq_total = 17'(signed'(frequency[late_second])) + 17'(signed'(delta));
   assign freq_next = clamp17(freq_total);
   assign phase_next = phase_predicted + correction[23:0];

@@ -473,3 +473,21 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 0 (kit deck)
      - 17 nets detoured; 830 slew pins; worst path now the Kalman filter's; fails only slack (setup) and electrical
+   * - 14
+     - closure_run14
+     - new RTL freeze (Kalman frequency step a cycle earlier), global route of outline A after antenna repair
+     - -1.251
+     - -45.67
+     - -0.017 (ss), -0.038 (ff)
+     - 0
+     - --
+     - 82,816 cells after synthesis; no state write-data path among the worst
+   * - 14
+     - closure_run14
+     - new RTL freeze, global route of outline B after antenna repair
+     - -2.276
+     - -18.36
+     - +0.256 (ss), +0.033 (ff)
+     - 5
+     - --
+     - worst path inside the smoother's gain multiplier, split by placement

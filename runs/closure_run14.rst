@@ -1,0 +1,182 @@
+.. ---------------------------------------------------------------------------
+.. closure_run14.rst : the Kalman filter's frequency step a cycle earlier
+.. ---------------------------------------------------------------------------
+
+============================================================================
+Run 14: the Kalman filter's frequency step a cycle earlier (new RTL freeze)
+============================================================================
+
+1 Cause
+=======
+
+After run 12's repair stage the worst setup path of both outlines was the
+Kalman filter's frequency update into its state write data
+(runs/closure_run12.rst, sections 7 and 9; sign-off timing reports,
+``func`` mode, ss_100C_1v60):
+
+- outline B (third start): ``u_forward.u_kalman.u_m1.p[22]_reg`` to
+  ``st_wdata[1]_reg``, -0.645 ns, 19 endpoints, all ``st_wdata`` bits of
+  the frequency word;
+- outline A (fourth start): ``u_forward.u_kalman.late_fshift[0]_reg`` to
+  ``st_wdata[1]_reg``, -0.446 ns, with ``st_wdata[5]`` and ``[6]`` at
+  -0.304 and -0.174 ns.
+
+The path is logic, not wire. On outline B it leaves the multiplier's
+product register at 8.95 ns and reaches ``st_wdata[1]_reg/D`` at 20.47 ns,
+through 30 cells: the arithmetic shift of the 27-bit correction by
+``late_fshift`` and the saturation of the step to 16 bits (to the select
+``_086688_``, fanout 9, at 12.95 ns: 4.0 ns), then the 17-bit addition to
+the stored frequency, its clamp and the word select of ``st_wdata``
+(7.5 ns). Three repeaters on the way add 1.1 ns. No placement takes 0.645
+ns out of that, and the repair stage had already sized the cells.
+
+The product register ``m1_product`` is loaded from the multiplier's
+carry-propagate sum at the end of step 11 (the multiplication is issued in
+step 10, its two rows are registered at the end of step 10), and the
+frequency is written at the end of step 12. The phase loop closes from
+step 12 to step 5 of the next symbol in 8 cycles, so the write cannot move
+later; the sum is, however, known in step 11, where the multiplier's last
+stage is a 34-bit addition from registers.
+
+2 Change
+========
+
+- ``pcc_booth_mult`` gives its carry-propagate sum as a second output,
+  ``p_early`` (the value that ``p`` takes at the next edge); ``p`` is
+  unchanged. Only the Kalman filter's ``u_m1`` connects it.
+- ``pcc_kalman_fwd`` shifts and saturates the frequency step from
+  ``m1_early`` in step 11 into a 16-bit register, ``delta``; step 12 adds
+  it to the stored frequency and clamps. ``late_fshift`` is loaded at the
+  end of step 8 and holds through step 16, so step 11 reads the value that
+  step 12 read before. The phase update (``phase_predicted`` plus the
+  correction) is unchanged.
+- ``delta`` is loaded on every clock, as ``st_wdata`` is: only its value
+  at the end of step 11 is used (by the frequency registers and
+  ``fr_status``, both loaded in step 12 alone, and by ``st_wdata`` in the
+  cycle that ``st_we`` follows). ``st_wdata`` therefore takes other
+  values than before in cycles without a write strobe, and equal values
+  in every written cycle.
+
+No formal comparison of the old and new filter was run: the outputs
+differ in cycles without a strobe, so a proof needs the symbol schedule as
+an assumption, and none was written. The bench compares the block's
+outputs with the reference model on every vector (section 3).
+
+3 Function
+==========
+
+``signoff run signoff/pcc.toml --only lock,design,bench,mutants,coverage``
+on the change (4 min 33 s beside run 13): design 14 of 14, bench 16 of 16
+(every vector against the reference model, frequency-offset vectors
+included), coverage 3 of 3, mutants 2 of 2 with the same four survivors as
+before (5, 12, 93, 108; runs/mutants.rst). ``lock`` was not applicable in
+that checkout.
+
+4 Netlist and outlines
+======================
+
+``make synth scan`` on the change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - freeze ``ad6711a`` (runs 9 to 13)
+     - this freeze
+   * - cells after synthesis
+     - 83,063
+     - 82,816
+   * - standard-cell area after scan (um2)
+     - 648,150.38
+     - 647,679.93
+   * - outline A die (um)
+     - 3487.72 x 2189.60 (7,636,712 um2)
+     - 3487.26 x 2189.60 (7,635,704 um2)
+   * - outline B die (um)
+     - 3199.30 x 2189.60 (7,005,187 um2)
+     - 3198.84 x 2189.60 (7,004,180 um2)
+
+The floorplan derives each outline from the netlist's area at 44% and 48%
+starting utilization, so both dies are 0.46 um narrower; the macros move
+west by the same 0.46 um where they are placed from the east edge (soft
+and state banks). Scan chains: 7 chains of 1,492 or 1,493 registers on
+``clk`` and 55 on ``ring_clk``.
+
+5 Flow through global route
+===========================
+
+Both outlines were run through global route from the new netlist
+(``make grt-a grt-b THREADS=7``, in a worktree of its own, beside run
+13's repair stage). At a fixed thread count the stages repeat exactly, so
+these are the figures that a clean ``make signoff`` at this commit gives
+through global route. Stage summaries, global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - figure
+     - A, run 13
+     - A, run 14
+     - B, run 13
+     - B, run 14
+   * - setup WNS at placement, second repair (ns)
+     - -0.002
+     - -0.007
+     - +0.037
+     - +0.013
+   * - setup WNS, global route before repair (ns)
+     - -1.275
+     - -1.186
+     - -2.202
+     - -1.681
+   * - setup WNS after repair (ns)
+     - -0.413
+     - -1.149
+     - -2.670
+     - -0.643
+   * - setup WNS after antenna repair (ns)
+     - -0.551
+     - -1.251
+     - -0.788
+     - -2.276
+   * - hold WNS after antenna repair, slow / fast (ns)
+     - -0.292 / -0.129
+     - -0.017 / -0.038
+     - -0.002 / -0.064
+     - +0.256 / +0.033
+   * - overflow after repair (tracks)
+     - 0
+     - 0
+     - 78
+     - 5
+
+No ``st_wdata`` path of the Kalman filter is among the worst five of
+either outline. The worst paths now (``grt_timing.rpt``, after the
+antenna repair):
+
+- Outline A, -1.251 ns: ``u_sequencer.fw_pass_second_reg`` to
+  ``u_forward.u_echo_fir.tap[24]_reg``, the pass select fanned out to the
+  echo filter's tap registers through 20 buffers, ending in a
+  ``nand2_1`` of 1.81 ns; then ``u_smoother.st_we_reg`` to ``u_state1``
+  (-1.216 to -0.871 ns), the write strobe of the state banks, which was
+  also among run 13's worst paths.
+- Outline B, -2.276 ns: inside ``u_smoother.u_gain_mult``,
+  ``row_carry_q[0]_reg`` to ``p[28]_reg``. Placement split that
+  multiplier: part of its row registers and carry logic lie near x = 2,330
+  um and part near x = 3,090 um, so the carry chain crosses 800 um twice
+  through 13 and 5 repeaters; the antenna repair put a diode on the last
+  net (``wire5714``, 1.15 ns). Then ``u_smoother.st_we_reg`` to
+  ``u_state1`` (-0.834 ns) and ``u_sequencer.sb_state_bank_reg`` to
+  ``u_subtractor.phase[14]_reg`` (-0.649 ns).
+
+These are wire paths of the kind that run 12's repair stage closed on
+run 10's routes (buffer runs taken out, repeaters sized on extracted
+wires). They are judged again after the repair stage of the clean
+``make signoff`` at this commit (section 6).
+
+6 Clean-checkout ``make signoff`` at this freeze
+================================================
+
+Not started when this section was written.

@@ -85,6 +85,19 @@ on 9 endpoints (the Kalman filter's state write data, as on outline B),
 hold met at every corner, 830 slew pins at ss (runs/closure_run12.rst,
 section 9; the row of the table above).
 
+Run 14 (runs/closure_run14.rst) is a new RTL freeze, at the commit that
+brought that record: the Kalman filter shifts and saturates its frequency
+step in step 11, from the multiplier's sum a cycle before the product
+register, so that step 12 only adds and clamps. This takes about 4 ns of
+logic out of the worst setup path of both outlines, which no placement or
+repair could shorten. The bench (16 of 16), coverage and mutants (the
+same four survivors) pass on it; 82,816 cells after synthesis; each
+outline is 0.46 um narrower. Through global route (`make grt-a grt-b
+THREADS=7`) no state write-data path is among the worst; the worst are
+wire paths (A -1.251 ns, B -2.276 ns after the antenna repair) of the
+kind that the repair stage closes. No layout of this freeze has been
+routed or signed off yet.
+
 The own checks passed on run 10's final netlists and databases: scan shift
 through all 8 chains of each outline, the X check, the pin comparison of
 the two outlines and the floorplan check of each outline
@@ -94,7 +107,8 @@ Closed:
 
 - specification, interface, design review, reference model and vectors
 - RTL of every unit at full size (`ECHO_TAPS` = 4), ten SRAM macros; RTL
-  freeze at commit `ad6711a` (runs 9 and 10)
+  freeze at the commit that brought runs/closure_run14.rst (run 14);
+  runs 9 to 13 and release 1.0 come from the earlier freeze `ad6711a`
 - self-checking testbench: 16 bench items pass on the RTL (signoff bench),
   coverage 99.41% of lines and 99.14% of branches
 - gatesim passes on the synthesized netlist and on the final netlists of
