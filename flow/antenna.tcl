@@ -23,6 +23,12 @@ source [file join [file dirname [info script]] eco_guides.tcl]
 # incremental route before. Around each incremental route the guides of
 # every signal net are kept, and a net that still has its wire afterwards
 # (one the step did not route again) gets its guides back.
+# Iteration bound of the detailed routes run here (the violation and
+# diode rounds); a stage may lower it before it calls them.
+if {![info exists ::drt_end_iter]} {
+  set ::drt_end_iter 64
+}
+
 proc start_incremental_keeping_guides {} {
   global kept_guides_before
   set kept_guides_before [save_net_guides [ord::get_db_block]]
@@ -140,7 +146,7 @@ proc route_with_access_retries {log violations_report} {
     set failed [catch {
       detailed_route \
         -output_drc $violations_report \
-        -droute_end_iter 64 \
+        -droute_end_iter $::drt_end_iter \
         -verbose 1
     } message]
     utl::teeFileEnd
@@ -313,7 +319,7 @@ proc reroute_violation_nets {report rounds} {
     end_incremental_keeping_guides
     detailed_route \
       -output_drc $report \
-      -droute_end_iter 64 \
+      -droute_end_iter $::drt_end_iter \
       -verbose 1
   }
   set left [violation_nets $report]

@@ -71,10 +71,18 @@ if {$resume} {
 # Detailed route of the changed nets, antenna rounds
 # ----------------------------------------------------------------------------
 
+# The repair's route stops after 40 iterations, and the nets that it left
+# with violations get a new global route and a route of their own. In run
+# 13, outline B's repair route ended clean after 35 iterations, while
+# outline A's was left with 6 violations from its 14th iteration and with
+# one from its 30th, and went on to its 43rd and beyond at 5 to 9 minutes
+# an iteration without clearing it.
+set ::drt_end_iter 40
+
 if {!$resume} {
   detailed_route \
     -output_drc $out_dir/eco_violations.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter $::drt_end_iter \
     -verbose 1
   write_db $out_dir/5_3_eco_drt.odb
 }
