@@ -71,12 +71,12 @@ if {$resume} {
 # Detailed route of the changed nets, antenna rounds
 # ----------------------------------------------------------------------------
 
-# The repair's route stops after 40 iterations, and the nets that it left
+# The repair's routes stop after 40 iterations, and the nets that they left
 # with violations get a new global route and a route of their own. In run
-# 13, outline B's repair route ended clean after 35 iterations, while
-# outline A's was left with 6 violations from its 14th iteration and with
-# one from its 30th, and went on to its 43rd and beyond at 5 to 9 minutes
-# an iteration without clearing it.
+# 13, the repair route ended clean after 35 iterations on outline B and
+# after 22 on outline A; A's first diode round (145 diodes) was then left
+# with one violation from its 30th iteration on and ran on past its 43rd,
+# at 5 to 9 minutes an iteration, without clearing it.
 set ::drt_end_iter 40
 
 if {!$resume} {
@@ -91,6 +91,11 @@ if {!$resume} {
 reroute_violation_nets $out_dir/eco_violations.rpt 2
 
 antenna_rounds $out_dir eco_antennas $out_dir/eco_violations.rpt
+
+# The diode rounds' routes stop at the same bound; in run 13 it was outline
+# A's first diode round that went on with one violation. Nets that they
+# leave with violations are routed again as above.
+reroute_violation_nets $out_dir/eco_violations.rpt 2
 report_detours $changed
 
 check_port_nets $block
