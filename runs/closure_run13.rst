@@ -140,3 +140,40 @@ global route ended at 09:55 (outline B) and 10:04 (A). Figures so far
 
 The repair stage, fill, GDS, sign-off of both levels and the views follow;
 none of them had ended when this section was written.
+
+5 Second start: stopped in outline A's diode round
+==================================================
+
+The session that ran the second start ended after 13:25 with both outlines
+in the repair stage's detailed route, and every run died with it. At
+13:37 the make was started again in the same clone and build folder
+(``make -j2 THREADS=7 signoff``, commit ``7362e72``); the content stamps
+matched every finished stage, and the repair stage's detailed route
+(flow/eco_drt.tcl) of both outlines started again from its beginning.
+
+- Outline B ended the repair stage with the figures of run 12's third
+  start (runs/closure_run12.rst, section 7.3), as expected from a stage
+  that repeats exactly at a fixed thread count: 6,159 nets routed again,
+  clean after 35 iterations and one diode round of 16; on the extracted
+  result setup -0.645 ns at ss (TNS -11.050 ns with the flow's SDC), hold
+  +0.123 / +0.053 / +0.039 ns at ss / tt / ff, 847 pins over the slew
+  limit, none over a capacitance limit (``eco_drt_summary.rpt``). Fill,
+  final database and GDS followed (15:07).
+- Outline A: the repair stage started from setup -1.141 ns and hold
+  -0.516 ns at ss on the extracted route (-0.141 ns setup after the
+  buffer runs were taken out, on estimates), changed 2,509 cells and
+  routed 7,821 nets again; that route ended clean after 22 iterations
+  (14:43). The antenna check then found 33 nets over their ratio and the
+  first diode round inserted 146 diodes; its detailed route was left with
+  one violation from its 30th iteration on and was still at it in its
+  43rd, at 5 to 9 minutes an iteration.
+
+At 15:53 the make was stopped, with outline A in that diode round and
+outline B's GDS written, so that its cores went to run 14 at the new RTL
+freeze (runs/closure_run14.rst). No ``signoff run`` of run 13 was made:
+outline B's result is run 12's third start, whose sign-off is recorded
+there (SIGNOFF FAIL, 27 passed; slack and electrical), and outline A's
+has no final database. The repair stage's routes now stop after 40
+iterations, and the nets that they leave with violations are routed
+again (commits ``f6e8d7a`` and ``f91bc6c``), so that a stuck violation
+no longer holds the stage for hours.

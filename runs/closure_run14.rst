@@ -176,7 +176,17 @@ run 10's routes (buffer runs taken out, repeaters sized on extracted
 wires). They are judged again after the repair stage of the clean
 ``make signoff`` at this commit (section 6).
 
+The test command (``bash .ci/run``) on a clean clone of commit
+``7e231d7`` with an empty HOME and THREADS=4: 4 passed, 0 failed in 834 s
+(function 270 s, flow to global placement 421 s, early sign-off 97 s and
+46 s).
+
 6 Clean-checkout ``make signoff`` at this freeze
 ================================================
 
-Not started when this section was written.
+Run 14 proper is ``make -j2 THREADS=7 signoff`` at ``nice 5`` from a clean
+clone on an empty build folder: started at 15:51 at commit ``7e231d7``
+and, still in synthesis, stopped and started again at 15:53 at
+``f6e8d7a`` (the repair stage's routes bounded at 40 iterations, so that
+the stage reads that script when it comes). Through global route it reads
+the content of section 5's runs, so those figures are its own.

@@ -73,11 +73,15 @@ signoff` with the repair stage. Its first start (commit `1d0bf84`) stopped
 in detailed route on clock buffers that the global-route stage had left
 driving nothing; that stage no longer balances the clock branches (it
 cost 0.4 to 0.8 ns of setup at global route), and the port-register step
-removes such buffers. The second start runs the scripts of commit
+removes such buffers. The second start ran the scripts of commit
 `7362e72` from detailed route on (without the hold stage and the
-buffer-run margin, which came later); both outlines had routed clean and
-were in the repair stage at this commit, with no sign-off figures yet
-(outline B repeats run 10's routes exactly). The fourth start of the
+buffer-run margin, which came later). Outline B reached its GDS with
+the figures of run 12's third start (setup -0.645 ns, 847 slew pins);
+outline A's repair-stage route ended clean, but its first diode round
+ground on one violation for over 40 iterations, and the run was stopped
+there without a sign-off, in favour of run 14 at the new freeze
+(runs/closure_run13.rst, section 5). The repair stage's routes now stop
+after 40 iterations and route the nets left with violations again. The fourth start of the
 repair stage, on run 10's outline A with buffer runs taken on every path
 within 0.3 ns of failing (commit `7eb15ef`), followed by the hold stage,
 removed the run of 33 repeaters from the failing paths: setup -0.446 ns
