@@ -171,6 +171,18 @@ antenna repair):
   ``u_state1`` (-0.834 ns) and ``u_sequencer.sb_state_bank_reg`` to
   ``u_subtractor.phase[14]_reg`` (-0.649 ns).
 
+The placements (flow/place.tcl's pictures, scaled to 720 pixels with
+ImageMagick) and outline B's overflow after the global route's repair
+(scripts/congestion_map.py; 5 gcells, one track each; outline A has none):
+
+.. image:: ../doc/images/run14_place_a.png
+.. image:: ../doc/images/run14_place_b.png
+.. image:: ../doc/images/run14_grt_b.png
+
+On outline B the smoother's logic lies west, north and east of the state
+bank column, and its gain multiplier straddles the column; that is where
+the worst path above runs.
+
 These are wire paths of the kind that run 12's repair stage closed on
 run 10's routes (buffer runs taken out, repeaters sized on extracted
 wires). They are judged again after the repair stage of the clean
