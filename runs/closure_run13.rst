@@ -177,3 +177,52 @@ has no final database. The repair stage's routes now stop after 40
 iterations, and the nets that they leave with violations are routed
 again (commits ``f6e8d7a`` and ``f91bc6c``), so that a stuck violation
 no longer holds the stage for hours.
+
+6 A second repair round on outline B
+====================================
+
+Outline B's repaired database of this run (run 12's third start,
+setup -0.645 ns and 847 slew pins at ss) was given the repair stage
+once more: flow/eco.tcl and flow/eco_drt.tcl of commit ``f6e8d7a`` read
+its ``5_3_eco.odb`` and extracted parasitics in place of the routed
+database (a scratch folder, 4 threads, beside run 14). This is the round
+of an ECO: the same repair on the extracted result of the last one.
+
+Stage figures (``eco_summary.rpt``, ``eco_drt_summary.rpt``; ss unless
+named):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - after the first round
+     - after the second round
+   * - setup WNS, flow SDC (ns)
+     - -0.645
+     - -0.931
+   * - worst ``func`` path (ns)
+     - -0.645 (Kalman ``st_wdata``)
+     - -0.508 (Kalman ``st_wdata``)
+   * - hold WNS, ss / tt / ff (ns)
+     - +0.123 / +0.053 / +0.039
+     - +0.166 / +0.066 / +0.048
+   * - pins over the slew limit, ss
+     - 847
+     - 547
+   * - pins over a capacitance limit
+     - 0
+     - 0
+
+The round took 7 minutes to its global route (16:02) and 1 h 48 min for
+its detailed route and one diode round (45 diodes) at 4 threads beside
+run 14's 14; it changed 618 cells, took out 201 buffer runs (430
+buffers) on 227 endpoints within 0.3 ns of failing, buffered 87 long nets
+still over the slew limit, and routed 3,532 nets again, clean. The
+second round's worst path in the flow's SDC is new: ``scan_en`` to the
+``tap_set`` registers' scan enables, -0.931 ns against the flow's
+12.5 ns bound on that port, through 26 buffers of 8 to 16 drive that the
+round's long-net repair strung along the scan-enable tree. The sign-off's
+modes hold ``scan_en`` constant, so they do not time that path; the
+round's filled and streamed result was being signed off when this section
+was written.
