@@ -221,8 +221,8 @@ buffers) on 227 endpoints within 0.3 ns of failing, buffered 87 long nets
 still over the slew limit, and routed 3,532 nets again, clean. The
 second round's worst path in the flow's SDC is new: ``scan_en`` to the
 ``tap_set`` registers' scan enables, -0.931 ns against the flow's
-12.5 ns bound on that port, through 26 buffers of 8 to 16 drive that the
-round's long-net repair strung along the scan-enable tree. The sign-off's
+12.5 ns bound on that port, through 43 buffers of 8 to 16 drive, 31 of
+them added by the round's slew repair along the scan-enable tree. The sign-off's
 modes hold ``scan_en`` constant, so they do not time that path; the
 round's filled and streamed result was being signed off when this section
 was written.
