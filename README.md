@@ -136,9 +136,10 @@ Closed:
   (runs/views.rst, section 9); integration notes in doc/integration.rst
 
 Open, each with its figure and cause in signoff/pending (the attempts on
-each are listed in runs/closure_run11.rst, section 5, and
-runs/closure_run12.rst, sections 5 and 7); the pending rows give run 12's
-third-start figures, run 10's are in the table below:
+each are listed in runs/closure_run11.rst, section 5,
+runs/closure_run12.rst, sections 5 and 11, runs/closure_run13.rst,
+section 6, and runs/closure_run14.rst); the pending rows give run 12's
+figures at the earlier freeze, run 10's are in the table below:
 
 - slack: outline A setup -0.446 ns (fourth start, 9 endpoints; the Kalman
   filter's state write data; the third start's -0.470 ns ran through 33
@@ -147,21 +148,27 @@ third-start figures, run 10's are in the table below:
   endpoint without it); outline B
   setup -0.645 ns (19 endpoints; the Kalman filter's state write data,
   12.5 ns of logic), hold met at every corner. Run 10: A -0.875 ns, B
-  -0.603 ns, hold -0.007 to -0.071 ns
+  -0.603 ns, hold -0.007 to -0.071 ns. The new freeze (run 14) takes 4 ns
+  of logic out of the state write-data path; its layout is being built
+  and has no sign-off yet
 - electrical: 830 (A, fourth start; 825 in the third) and 847 (B) pins
   over the 0.5 ns slew limit at ss, 51 and 56 at tt, 2 and 11 at ff, none
   over a capacitance limit: long
   nets driven by strong repair buffers and routed 1.0 to 3.4 times their
   half perimeter, some sent round crowded gcells by the repair's
-  incremental route (run 10: 1,689 and 1,921 at ss)
+  incremental route (run 10: 1,689 and 1,921 at ss); a second repair
+  round on outline B's repaired database took the stage's count from 847
+  to 547 (runs/closure_run13.rst, section 6)
 - clocks (both outlines) and antenna (outline A) failed in release 1.0
   (run 10, no repair stage): port registers of clk up to 0.930 ns (A) and
   0.571 ns (B) from their mean arrival, clock slew up to 316 ps (A) and
   248 ps (B) at tt, and one net over the antenna ratio on outline A; they
   pass in run 12's third start
-- the repair stage has not yet run inside a whole `make signoff` (run 13,
-  in progress at this commit); the own checks and the hand-off views have
-  not run on its results
+- no whole `make signoff` with the repair stage has reached a sign-off:
+  run 13 was stopped in outline A's diode round (outline B reached its
+  GDS with run 12's figures), and run 14, at the new freeze, was in
+  detailed route at this commit; the own checks and the hand-off views
+  have not run on a repaired layout
 - the Liberty models carry none of the SDC's 5% derates, so they read 0.16
   to 0.46 ns optimistic against flat timing on run 10 (runs/views.rst,
   section 9)
@@ -172,12 +179,11 @@ third-start figures, run 10's are in the table below:
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`fa0fee2` with an empty HOME and 4 threads, beside run 13 and the repair
-stage's fourth start (7 threads each): 4 passed, 0 failed in 1,068 s
-(sign-off function checks 473 s, flow to global placement 430 s, early
-sign-off 119 s and 46 s). The commits after it change the repair and hold
-stages (which continuous integration does not run), records and
-documents.
+`7e231d7` (the new freeze) with an empty HOME and 4 threads, beside run
+13's repair stage: 4 passed, 0 failed in 834 s (sign-off function checks
+270 s, flow to global placement 421 s, early sign-off 97 s and 46 s). The
+commits after it change the repair stage's detailed route (which
+continuous integration does not run), records and documents.
 
 ## Targets and results
 
