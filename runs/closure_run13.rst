@@ -223,6 +223,24 @@ second round's worst path in the flow's SDC is new: ``scan_en`` to the
 ``tap_set`` registers' scan enables, -0.931 ns against the flow's
 12.5 ns bound on that port, through 43 buffers of 8 to 16 drive, 31 of
 them added by the round's slew repair along the scan-enable tree. The sign-off's
-modes hold ``scan_en`` constant, so they do not time that path; the
-round's filled and streamed result was being signed off when this section
-was written.
+modes hold ``scan_en`` constant, so they do not time that path.
+
+The round's result was filled and streamed (flow/finish.tcl,
+flow/gds.py) and judged by ``signoff run signoff/pcc_narrow.toml -j 4``
+(not ``--record``) from a checkout of commit ``3159d69``, whose RTL and
+scan-inserted netlist are those of this layout's freeze: SIGNOFF OPEN,
+28 passed; open only slack and electrical, on their pending rows; DRC
+(kit deck), LVS, antenna, clocks, gatesim, equivalence, routing and IR
+pass. Its figures:
+
+- setup -0.508 ns at ss in ``func`` (14 of 21,484 endpoints, 2.793 ns in
+  all), ``u_forward.u_kalman.u_m1.p[29]_reg`` to ``st_wdata[1]_reg``:
+  the Kalman filter's state write data, which the new freeze shortens by
+  4 ns of logic (runs/closure_run14.rst); hold met at every corner, worst
+  +0.048 ns;
+- slew over 0.5 ns on 547 pins at ss (worst ``wire9440/A`` 1.29 ns), 55
+  at tt and 20 at ff (11 before the round), none over a capacitance limit.
+
+This is electrical attempt 6 (a second round of the repair on the
+extracted result of the first), and outline B's best figures for setup
+and slew; signoff/pending now quotes them.

@@ -491,3 +491,21 @@ uncertainty; a dash means the stage did not produce the figure.
      - 5
      - --
      - worst path inside the smoother's gain multiplier, split by placement
+   * - 13
+     - closure_run13
+     - clean-checkout make signoff, second start: outline B to GDS (run 12's third-start figures); outline A stopped in its first diode round
+     - -0.645 (B)
+     - --
+     - +0.039 (B, ff)
+     - --
+     - --
+     - stopped without a sign-off; repair routes now bounded at 40 iterations
+   * - 13
+     - closure_run13
+     - second repair round on outline B's repaired database, then sign-off (earlier freeze)
+     - -0.508
+     - -2.793
+     - +0.048 (worst of all corners)
+     - --
+     - 0 (kit deck)
+     - 547 slew pins at ss (847 before); SIGNOFF OPEN, 28 passed, open slack and electrical

@@ -157,8 +157,10 @@ figures at the earlier freeze, run 10's are in the table below:
   nets driven by strong repair buffers and routed 1.0 to 3.4 times their
   half perimeter, some sent round crowded gcells by the repair's
   incremental route (run 10: 1,689 and 1,921 at ss); a second repair
-  round on outline B's repaired database took the stage's count from 847
-  to 547 (runs/closure_run13.rst, section 6)
+  round on outline B's repaired database took it from 847 to 547 at ss
+  (20 at ff), and its sign-off ended SIGNOFF OPEN, 28 passed, with setup
+  -0.508 ns, hold met and only slack and electrical open on their
+  pending rows, which now quote it (runs/closure_run13.rst, section 6)
 - clocks (both outlines) and antenna (outline A) failed in release 1.0
   (run 10, no repair stage): port registers of clk up to 0.930 ns (A) and
   0.571 ns (B) from their mean arrival, clock slew up to 316 ps (A) and
