@@ -202,3 +202,13 @@ and, still in synthesis, stopped and started again at 15:53 at
 ``f6e8d7a`` (the repair stage's routes bounded at 40 iterations, so that
 the stage reads that script when it comes). Through global route it reads
 the content of section 5's runs, so those figures are its own.
+
+Synthesis to the clock tree took 14 minutes; global route ended at 16:46
+(B) and 16:54 (A), each figure of section 5 repeated exactly. At 19:07
+both detailed routes were in their diode rounds: the main route of
+outline A had ended clean and its first diode round (134 diodes for 67
+nets) too, and the second (3 diodes) was routing; outline B's main route
+had ended clean and its first diode round (94 diodes for 66 nets) was at
+50 violations. The repair stage, the sign-off of both levels and the own
+checks had not started; the session's end stops the run, and the make
+goes on from its content stamps in the same build folder.
