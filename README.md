@@ -181,11 +181,11 @@ figures at the earlier freeze, run 10's are in the table below:
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`7e231d7` (the new freeze) with an empty HOME and 4 threads, beside run
-13's repair stage: 4 passed, 0 failed in 834 s (sign-off function checks
-270 s, flow to global placement 421 s, early sign-off 97 s and 46 s). The
-commits after it change the repair stage's detailed route (which
-continuous integration does not run), records and documents.
+`7c4d87c` (the new freeze, with the repair stage's bounded routes) with an
+empty HOME and 4 threads, beside run 14's detailed routes: 4 passed, 0
+failed in 1,120 s (sign-off function checks 368 s, flow to global
+placement 558 s, early sign-off 134 s and 60 s); on `7e231d7` it took
+834 s beside run 13. The commit after it changes only a record.
 
 ## Targets and results
 
