@@ -71,8 +71,8 @@ if {$resume} {
 # Detailed route of the changed nets, antenna rounds
 # ----------------------------------------------------------------------------
 
-# The repair's routes stop after 40 iterations, and the nets that they left
-# with violations get a new global route and a route of their own. In run
+# The repair's routes stop after 40 iterations, and the spots that they
+# leave with violations are routed again (clear_violation_spots below). In run
 # 13, the repair route ended clean after 35 iterations on outline B and
 # after 22 on outline A; A's first diode round (145 diodes) was then left
 # with one violation from its 30th iteration on and ran on past its 43rd,
@@ -87,15 +87,130 @@ if {!$resume} {
   write_db $out_dir/5_3_eco_drt.odb
 }
 
-# Nets left with violations get a new global route (flow/antenna.tcl)
-reroute_violation_nets $out_dir/eco_violations.rpt 2
+# ----------------------------------------------------------------------------
+# Violation spots: the cells under a marker move, their neighbourhood is
+# routed again
+# ----------------------------------------------------------------------------
+
+# In run 14 the repair route of outline A ended its 40 iterations with 7
+# shorts at two spots west of the state banks' channel mouth, each between
+# two pins of one small cell (a21oi_1, nor2_2, nor3_1) among abutting
+# neighbours; routing the 7 nets again (reroute_violation_nets) ended 40
+# more iterations with the same 7. The router keeps a cell's pin-access
+# pattern while its neighbours stay, so here the cells under each marker
+# are moved: with a padding of two sites each side, the detailed placer
+# (every other cell locked) puts them where they have free neighbours, and
+# the wires of every net with a pin within the halo of a marker, and of the
+# moved cells' nets, are destroyed and routed again.
+proc violation_boxes {report} {
+  set boxes {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $handle
+  return $boxes
+}
+
+proc insts_near {boxes halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+      continue
+    }
+    set bb [$inst getBBox]
+    set ix0 [expr {[$bb xMin] / double($dbu)}]
+    set iy0 [expr {[$bb yMin] / double($dbu)}]
+    set ix1 [expr {[$bb xMax] / double($dbu)}]
+    set iy1 [expr {[$bb yMax] / double($dbu)}]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$ix1 >= $x0 - $halo && $ix0 <= $x1 + $halo && $iy1 >= $y0 - $halo && $iy0 <= $y1 + $halo} {
+        dict set found [$inst getName] $inst
+        break
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc signal_nets_of {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+proc clear_violation_spots {report rounds halo} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    if {![file exists $report]} {
+      return 0
+    }
+    set boxes [violation_boxes $report]
+    if {[llength $boxes] == 0} {
+      return 0
+    }
+    set moved [insts_near $boxes 0.5]
+    set around [insts_near $boxes $halo]
+    set names {}
+    foreach inst $moved {
+      lappend names [$inst getName]
+    }
+    start_incremental_keeping_guides
+    foreach inst $moved {
+      dpl::set_padding_inst $inst 2 2
+    }
+    legalize_only $moved
+    foreach inst $moved {
+      dpl::set_padding_inst $inst 0 0
+    }
+    set nets [signal_nets_of [concat $moved $around]]
+    foreach net $nets {
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    note [format "  detailed route left %d markers (round %d): %d cells under them moved (%s), %d nets within %.0f um routed again" \
+      [llength $boxes] $round [llength $moved] [join $names " "] [llength $nets] $halo]
+    end_incremental_keeping_guides
+    detailed_route \
+      -output_drc $report \
+      -droute_end_iter $::drt_end_iter \
+      -verbose 1
+  }
+  set left [llength [violation_boxes $report]]
+  note [format "  detailed route: %d markers left" $left]
+  return $left
+}
+
+# Violations left: their spots as above (routing only the nets with
+# violations again did not clear them in run 14)
+clear_violation_spots $out_dir/eco_violations.rpt 2 5
 
 antenna_rounds $out_dir eco_antennas $out_dir/eco_violations.rpt
 
 # The diode rounds' routes stop at the same bound; in run 13 it was outline
-# A's first diode round that went on with one violation. Nets that they
-# leave with violations are routed again as above.
-reroute_violation_nets $out_dir/eco_violations.rpt 2
+# A's first diode round that went on with one violation. Spots that they
+# leave get the same treatment.
+clear_violation_spots $out_dir/eco_violations.rpt 2 5
 report_detours $changed
 
 check_port_nets $block
