@@ -212,3 +212,120 @@ had ended clean and its first diode round (94 diodes for 66 nets) was at
 50 violations. The repair stage, the sign-off of both levels and the own
 checks had not started; the session's end stops the run, and the make
 goes on from its content stamps in the same build folder.
+
+7 Run 14 resumed: repair stage, outline A's stuck spots
+=======================================================
+
+The session that ran section 6 ended with both outlines in their diode
+rounds, and the run died with it. At 19:43 the make was started again in
+the same clone and build folder (``make -j2 THREADS=7 signoff``, commit
+``d105174``, which adds only records and the repair route's bound of
+``f91bc6c`` to ``f6e8d7a``). Outline A's detailed route had been written;
+its content stamps matched and it went on with the extraction and the
+repair stage. Outline B's detailed route had not been written and started
+again from the global route.
+
+- Outline B's detailed route ended clean after 28 iterations (21:22),
+  its diode rounds at 22:16: 2 h 32 min, against about 2 h 20 min to the
+  first diode round in section 6.
+- Repair stage (flow/eco.tcl), from the extracted detailed route
+  (``eco_summary.rpt``, slow corner unless named):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 52 24 24
+
+     * - figure
+       - A
+       - B
+     * - setup WNS / TNS on the extracted route (ns)
+       - -2.737 / -20.951
+       - -2.959 / -23.018
+     * - hold WNS at ss / tt / ff (ns)
+       - -0.129 / -0.083 / -0.044
+       - +0.193 / +0.097 / 0.000
+     * - pins over the slew limit, over the capacitance limit
+       - 2,189, 5
+       - 2,335, 7
+     * - buffer runs of 3 or more taken out (buffers)
+       - 71 (690)
+       - 110 (1,070)
+     * - setup WNS after that, estimated wires (ns)
+       - -0.222
+       - -0.479
+     * - slew pins after the long nets' repair, estimated
+       - 158
+       - 129
+     * - cells added, resized or moved; nets to route again
+       - 1,842; 6,531
+       - 1,743; 6,224
+
+  So the extracted detailed route of the new freeze misses by 2.7 to
+  3.0 ns, about 1.5 ns more than global route's estimate (section 5), and
+  most of it is the buffer runs that repair at global route strung on the
+  wire paths; taking them out and repairing on extracted wires brings the
+  estimate to -0.22 and -0.48 ns, the range of run 12.
+- Repair route (flow/eco_drt.tcl), outline B: clean after 32 iterations
+  (about 00:02), then the diode round (43 nets, 121 diodes).
+- Repair route, outline A: its 40 iterations took 2 h 46 min (20:01 to
+  22:47) and ended with 7 violations, all shorts (``eco_violations.rpt``),
+  at two spots west of the state banks' channel mouth, x = 2,263 to
+  2,277 um, y = 762 to 790 um. Each is between two pins of one small
+  cell among abutting neighbours: ``_086488_`` (a21oi_1, nets
+  ``_021407_`` and ``net6407`` on met1), ``_086128_`` (nor2_2,
+  ``_021049_`` and ``net7608``), ``_086301_`` and its neighbour
+  (``_021216_`` and ``u_state0.wdata0[10]`` on met2). The stage then
+  routed those 7 nets again (``reroute_violation_nets``, from section 5
+  of run 13): 40 more iterations, about 58 minutes, ended with the same 7
+  shorts, and the second round started on the same nets. With two such
+  rounds, a diode round and two more rounds to come, at about 1.5 minutes
+  an iteration, the stage would have run for hours without a change, so
+  outline A's repair route was stopped at 23:46. Outline B's went on to
+  its end; the make then stopped on outline A's failed stage.
+
+Cause and change. The router keeps each cell's pin-access pattern while
+its neighbours stay where they are, so routing only the nets with a short
+again meets the same pins in the same places. The repair route now treats
+the spots instead of the nets (``clear_violation_spots`` in
+flow/eco_drt.tcl, replacing the net rounds there): the cells under each
+marker get a padding of two sites on each side and are legalized with
+every other cell locked, so that they move to places with free
+neighbours; the wires of their nets and of every net with a pin within
+5 um of a marker are destroyed, and the incremental global and detailed
+route run again. Up to two such rounds follow the main route and the
+diode rounds.
+
+Outline B's repair stage ended (about 00:55); the make then stopped with
+outline A's failed stage (exit 2), so no fill, GDS or sign-off of run 14
+exists yet. On outline B's repair route, extracted again
+(``eco_drt_summary.rpt``, ``eco_timing.rpt``):
+
+- setup -2.944 ns at ss (TNS -7.971 ns); every failing path ends in the
+  smoother's gain multiplier ``u_smoother.u_gain_mult``: the worst,
+  ``row_carry_q[0]_reg`` to ``p[28]_reg``, has 3.44 ns of slew at the
+  capture pin, driven through ``net12597``, which the repair route laid
+  with 3,610 um of wire for a half perimeter of 237 um (37 nets of the
+  route are over four times their half perimeter); then
+  ``u_sequencer.sm_bank_reg`` into the multiplier's row registers, -0.875
+  to -0.693 ns. This is the multiplier that placement split across the
+  state-bank column (section 5).
+- hold -0.055 / -0.095 / -0.060 ns at ss / tt / ff, on
+  ``u_subtractor.slots[5].word[21]_reg`` (the hold stage, flow/eco_hold.tcl,
+  follows in the make and had not run).
+- 1,029 pins over the slew limit at ss, 3 over a capacitance limit
+  (``wire12597/X``, 0.56 pF against 0.50).
+
+The spot treatment was tried on a copy of outline A's saved repair route
+(``5_3_eco_drt.odb`` and its marker file, ``ECO_DRT_RESUME=1``, in a
+worktree of its own at THREADS=7): the 7 cells under the markers moved by
+up to 10 um (28.8 um in all), 143 nets were routed again, and the route
+went from 1,611 violations at its first iteration to 12 at its 17th
+(00:58, about 3 minutes an iteration); it had not ended clean when the
+session ended, so the change is not yet shown to clear the spots.
+
+Next: start the make again in the same clone at the commit with the spot
+treatment (the repair route of both outlines runs again, from the saved
+global route of the repair stage); judge outline A's spots there. For
+outline B, keep the gain multiplier on one side of the state-bank column
+at placement, at its cause, and route the nets that the repair route
+sends over four times their half perimeter again.

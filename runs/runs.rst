@@ -509,3 +509,21 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 0 (kit deck)
      - 547 slew pins at ss (847 before); SIGNOFF OPEN, 28 passed, open slack and electrical
+   * - 14
+     - closure_run14
+     - clean-checkout make signoff resumed: repair stage on the extracted detailed routes, outline A
+     - -2.737 (routed); -0.222 (estimated, after buffer runs out)
+     - -20.951
+     - -0.129 (ss), -0.044 (ff)
+     - --
+     - 7 shorts
+     - repair route stopped after 40 + 40 iterations on the same 7 shorts; spots now treated by cell moves
+   * - 14
+     - closure_run14
+     - clean-checkout make signoff resumed: repair stage, outline B
+     - -2.959 (routed); -0.479 (estimated, after buffer runs out)
+     - -23.018
+     - +0.193 (ss), 0.000 (ff)
+     - --
+     - 0 after 32 iterations
+     - 1,743 cells changed, 6,224 nets routed again; the make stopped on outline A's stage

@@ -99,8 +99,22 @@ same four survivors) pass on it; 82,816 cells after synthesis; each
 outline is 0.46 um narrower. Through global route (`make grt-a grt-b
 THREADS=7`) no state write-data path is among the worst; the worst are
 wire paths (A -1.251 ns, B -2.276 ns after the antenna repair) of the
-kind that the repair stage closes. No layout of this freeze has been
-routed or signed off yet.
+kind that the repair stage closes. Run 14's clean-checkout `make
+signoff` (commit `d105174`) routed both outlines in detail and ran the
+repair stage on the extracted routes: setup -2.737 ns (A) and -2.959 ns
+(B) on the routed, extracted layouts, -0.222 and -0.479 ns estimated once
+the buffer runs were out. Outline B's repair route ended clean, with
+setup -2.944 ns on extracted wires, every failing path in the smoother's
+gain multiplier (a net routed over 15 times its half perimeter, 3.44 ns
+of slew), hold -0.095 ns before the hold stage and 1,029 slew pins.
+Outline A's repair route ended its 40 iterations with 7 shorts at two
+spots, and routing those nets again left the same 7 after 40 more, so
+the stage was stopped; the make then stopped without a GDS of this freeze
+(runs/closure_run14.rst, section 7). The repair route now moves the cells
+under such spots and routes their neighbourhood again; on a copy of
+outline A's route this went from 1,611 violations to 12 in 17 iterations
+and had not ended clean when the session ended. No layout of this freeze
+has been signed off yet.
 
 The own checks passed on run 10's final netlists and databases: scan shift
 through all 8 chains of each outline, the X check, the pin comparison of
@@ -168,9 +182,11 @@ figures at the earlier freeze, run 10's are in the table below:
   pass in run 12's third start
 - no whole `make signoff` with the repair stage has reached a sign-off:
   run 13 was stopped in outline A's diode round (outline B reached its
-  GDS with run 12's figures), and run 14, at the new freeze, was in
-  detailed route at this commit; the own checks and the hand-off views
-  have not run on a repaired layout
+  GDS with run 12's figures), and run 14, at the new freeze, stopped in
+  outline A's repair route on 7 shorts that did not clear (outline B's
+  repair route ended clean with setup -2.944 ns in the smoother's gain
+  multiplier); the own checks and the hand-off views have not run on a
+  repaired layout
 - the Liberty models carry none of the SDC's 5% derates, so they read 0.16
   to 0.46 ns optimistic against flat timing on run 10 (runs/views.rst,
   section 9)
@@ -185,7 +201,9 @@ Continuous integration (`bash .ci/run`) passed on a clean clone of commit
 empty HOME and 4 threads, beside run 14's detailed routes: 4 passed, 0
 failed in 1,120 s (sign-off function checks 368 s, flow to global
 placement 558 s, early sign-off 134 s and 60 s); on `7e231d7` it took
-834 s beside run 13. The commit after it changes only a record.
+834 s beside run 13. The commits after it change records, the README
+and the repair stage's detailed route (flow/eco_drt.tcl), which the test
+command does not run.
 
 ## Targets and results
 
