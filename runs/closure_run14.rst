@@ -320,8 +320,10 @@ The spot treatment was tried on a copy of outline A's saved repair route
 worktree of its own at THREADS=7): the 7 cells under the markers moved by
 up to 10 um (28.8 um in all), 143 nets were routed again, and the route
 went from 1,611 violations at its first iteration to 12 at its 17th
-(00:58, about 3 minutes an iteration); it had not ended clean when the
-session ended, so the change is not yet shown to clear the spots.
+(00:58, about 3 minutes an iteration) and 2 at its 29th (01:18); it had
+not ended clean when the session ended, so the change is not yet shown
+to clear the spots, and where the last 2 lie was not read (the marker
+file is written at the route's end).
 
 Next: start the make again in the same clone at the commit with the spot
 treatment (the repair route of both outlines runs again, from the saved

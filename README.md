@@ -112,7 +112,7 @@ spots, and routing those nets again left the same 7 after 40 more, so
 the stage was stopped; the make then stopped without a GDS of this freeze
 (runs/closure_run14.rst, section 7). The repair route now moves the cells
 under such spots and routes their neighbourhood again; on a copy of
-outline A's route this went from 1,611 violations to 12 in 17 iterations
+outline A's route this went from 1,611 violations to 2 in 29 iterations
 and had not ended clean when the session ended. No layout of this freeze
 has been signed off yet.
 
@@ -197,13 +197,11 @@ figures at the earlier freeze, run 10's are in the table below:
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`7c4d87c` (the new freeze, with the repair stage's bounded routes) with an
-empty HOME and 4 threads, beside run 14's detailed routes: 4 passed, 0
-failed in 1,120 s (sign-off function checks 368 s, flow to global
-placement 558 s, early sign-off 134 s and 60 s); on `7e231d7` it took
-834 s beside run 13. The commits after it change records, the README
-and the repair stage's detailed route (flow/eco_drt.tcl), which the test
-command does not run.
+`7e184a9` with an empty HOME and 4 threads, beside the repair-route trial
+on outline A: 4 passed, 0 failed in 1,197 s (sign-off function checks
+370 s, flow to global placement 631 s, early sign-off 134 s and 61 s).
+The commit after it changes only a record and the README. Before that,
+it passed on `7c4d87c` in 1,120 s and on `7e231d7` in 834 s.
 
 ## Targets and results
 
