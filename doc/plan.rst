@@ -648,9 +648,11 @@ bits and ``csb1``) face east, since the write port's side group is larger
 (seven ``addr0`` bits, ``csb0``, ``web0`` and ``clk0``). With the column 60 um
 from outline B's edge, placement repair strung about 50 buffers on each
 read-address bit across the upper bank (setup -2.883 ns, run 7). The column
-now stands 160 um from that edge: a 20 um halo, then 140 um of rows at 50%
-partial density for the address drivers and the wires that come round the
-banks from the south corridor and from the north.
+now stands 160 um from that edge: a 20 um halo, then 140 um of rows
+without a blockage for the address drivers and the wires that come round
+the banks from the south corridor and from the north. (An earlier text of
+this plan gave these rows a partial density of 50%; the flow never set
+one, since a partial blockage is a hard one to detailed placement.)
 
 The corridor under the soft banks carries soft blockages, except a band of
 60 um under each bank's write-data pins for the soft-symbol writer: left
