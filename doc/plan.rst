@@ -648,11 +648,18 @@ bits and ``csb1``) face east, since the write port's side group is larger
 (seven ``addr0`` bits, ``csb0``, ``web0`` and ``clk0``). With the column 60 um
 from outline B's edge, placement repair strung about 50 buffers on each
 read-address bit across the upper bank (setup -2.883 ns, run 7). The column
-now stands 160 um from that edge: a 20 um halo, then 140 um of rows
-without a blockage for the address drivers and the wires that come round
-the banks from the south corridor and from the north. (An earlier text of
-this plan gave these rows a partial density of 50%; the flow never set
-one, since a partial blockage is a hard one to detailed placement.)
+now stands 160 um from that edge: a 20 um halo, then 140 um of rows for
+the address drivers and the wires that come round the banks from the
+south corridor and from the north. (An earlier text of this plan gave
+these rows a partial density of 50%; the flow never set one, since a
+partial blockage is a hard one to detailed placement.) In outline B these
+rows carry soft blockages but for a band of 40 um centred on each side
+pin of the read ports (``addr1[2]`` to ``addr1[6]`` and ``csb1`` of each
+bank): left open, they drew 46 of the smoother's gain-multiplier
+registers while the other 33 lay west of the column, and the
+multiplier's nets then crossed the column's read channel or went round
+the banks (run 14). Outline A, with 449 um east of the column, keeps its
+rows open.
 
 The corridor under the soft banks carries soft blockages, except a band of
 60 um under each bank's write-data pins for the soft-symbol writer: left

@@ -209,6 +209,49 @@ soft_blockage [expr {$soft1_x + $soft_width}] $soft_y $state_x [expr {$soft_y + 
 # failed on the cells that global placement had put in it.
 soft_blockage $state_x [expr {$state0_y + $frame_height}] [expr {$state_x + $frame_width}] $state1_y
 
+# East of the state banks in outline B: 140 um of rows to the core edge.
+# In run 14 global placement put 46 of the smoother's gain-multiplier
+# registers there and 33 west of the column, so its nets crossed the
+# column's read channel or went round the banks (3.6 mm for a 239 um half
+# perimeter). The strip is kept for the drivers of the read port's side
+# pins (addr1 and csb1 of each bank): soft-blocked but for a band beside
+# each pin group.
+set east_pin_band 40.0
+if {$outline eq "b"} {
+  set east_x0 [expr {$state_x + $frame_width + $macro_halo}]
+  set east_y0 [expr {$state0_y - $macro_halo}]
+  set east_y1 [expr {$state1_y + $frame_height + $macro_halo}]
+  set bands {}
+  foreach inst [list [find_macro $frame_master "*u_state0*u_macro"] [find_macro $frame_master "*u_state1*u_macro"]] {
+    set edge [[$inst getBBox] xMax]
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok && $x > $edge - 5 * $dbu} {
+        lappend ys [expr {$y / double($dbu)}]
+      }
+    }
+    foreach y $ys {
+      lappend bands [list [expr {$y - $east_pin_band / 2.0}] [expr {$y + $east_pin_band / 2.0}]]
+    }
+  }
+  set bands [lsort -real -index 0 $bands]
+  set y $east_y0
+  foreach band $bands {
+    lassign $band b0 b1
+    if {$b0 > $y} {
+      soft_blockage $east_x0 $y $narrow_x1 $b0
+    }
+    set y [expr {max($y, $b1)}]
+  }
+  if {$y < $east_y1} {
+    soft_blockage $east_x0 $y $narrow_x1 $east_y1
+  }
+}
+
 # Corridor under the soft banks
 # Wirelength counts nothing for crossing a macro, so global placement put
 # about 940 cells of the Kalman filter's sine and cosine lookup in the empty

@@ -331,3 +331,111 @@ global route of the repair stage); judge outline A's spots there. For
 outline B, keep the gain multiplier on one side of the state-bank column
 at placement, at its cause, and route the nets that the repair route
 sends over four times their half perimeter again.
+
+8 Run 14 resumed again: the spot treatment, outline B's detours
+=================================================================
+
+Start. At 01:40 (2026-12-27) the clone was brought to commit ``cd0e01f``
+(``git pull --ff-only``; the spot treatment of section 7 is its only flow
+change) and ``make -j2 THREADS=7 signoff`` started again in the same
+build folder. The repair route's content stamp had changed, so the make
+started that stage again on both outlines, from the repair stage's saved
+global route (``5_3_eco_grt.odb``), which it kept.
+
+Outline A's main route in that stage would have repeated the one saved at
+22:47 the day before: same input database, same part of flow/eco_drt.tcl
+before the save, 7 threads. So at 01:42 the make's outline-A stage was
+stopped, and the stage was run by hand in the clone with
+``ECO_DRT_RESUME=1`` (the stage's own restart from its saved main route,
+which the make never sets) and otherwise the make's environment, writing
+the same log and database names. The list of changed nets that the make's
+stage had just written and the one saved with the main route are the same
+file (``cmp``), and the resumed route's iterations repeat section 7's trial
+exactly (1,611, 851, 737 ... violations). The make went on with outline
+B's repair route and then stopped (exit 2, outline A's stage); outline B
+was then taken to its GDS with ``make THREADS=7 gds-b`` and the make was
+started a last time for the sign-off (below).
+
+Outline B's repair route, in the make: clean after 27 iterations (the
+run of section 7 needed 32; the spot treatment does not act on a clean
+route, so the difference is the router's own), then the diode round.
+
+Outline A's repair route, resumed: the first spot round ended its 40
+iterations with 1 violation (2 from the 27th iteration to the 32nd, 1
+from the 33rd); the second spot round moved the 2 cells under that marker
+(``_086430_`` and ``wire6412``) and routed 47 nets again.
+
+Cause of outline B's detours. The nets of section 7's outline-B repair
+route that are over four times their half perimeter (32 nets over 150 um)
+were read from its database (``5_3_eco.odb`` of that run, a probe script
+outside the flow). The four longest, 3.3 to 3.6 mm for half perimeters
+of 239 to 555 um, each join a repair buffer in the state banks' read
+channel (y = 691 to 792 um) to cells just west of the bank column
+(x = 2,285 to 2,310 um); ``net12597`` runs from ``wire12597`` at
+(2,440, 767) to ``u_smoother.u_gain_mult.p[28]_reg`` at (2,291, 854),
+and its global-route guide goes north to y = 1,600 um, east to
+x = 2,994 um and back. In the placed database of run 14's outline B, 33
+of the gain multiplier's 79 registers lie west of the bank column and 46
+in the 140 um strip east of it, and the read channel between the banks
+holds 633 of the repair's wire buffers and the smoother's clock tree
+(186 logic cells besides), so the multiplier's own nets must cross the
+column through that channel or go round the banks. On outline A, with
+449 um east of the column, all 79 registers lie east of it (its nets were
+not read).
+
+Trial at placement and global route (outline B; worktree of ``cd0e01f``,
+4 threads, not the make's 7, so the figures are near but not equal to
+what the make would give): flow/floorplan.tcl puts soft blockages over
+the strip east of the bank column in outline B, from the halo to the core
+edge and from the lower bank's halo to the upper bank's, but for a band
+of 40 um centred on each of the read port's side pins (``addr1[2]`` to
+``addr1[6]`` and ``csb1`` of each bank), for their drivers. Outline A is
+not changed. Against run 14's outline B (section 5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure (slow corner)
+     - run 14, B
+     - trial, B
+   * - setup WNS after global placement (ns)
+     - -10.984
+     - -3.977
+   * - setup WNS after placement (ns)
+     - +0.013
+     - +0.025
+   * - gain-multiplier registers west / east of the column
+     - 33 / 46
+     - 79 / 0
+   * - placement's route estimate: overflow (tracks in gcells)
+     - 11 in 11
+     - 23 in 21
+   * - global route: setup WNS / TNS (ns)
+     - -1.681 / -166.866
+     - -1.226 / -114.925
+   * - after the global route's repair: setup WNS (ns), overflow
+     - -0.643, 5 tracks
+     - -0.343, 0
+   * - after the antenna repair: setup WNS / TNS (ns)
+     - -2.276 / -18.357
+     - -1.313 / -14.235
+   * - hold WNS at ss after the antenna repair (ns)
+     - +0.256
+     - -0.352
+
+The trial's worst path after the antenna repair is
+``u_smoother.st_we_reg`` to ``u_state1``'s ``din0[0]`` through a run of 21
+``clkbuf_1`` wire buffers (one leg 2.54 ns), a buffer run of the kind
+that the repair stage takes out; its hold misses are on ``u_regs``
+configuration registers into the Kalman filter's context entries, which
+the repair stage's hold repair and the hold stage treat. The placement
+picture (flow/place.tcl's, scaled to 720 pixels with ImageMagick) shows
+the smoother west and north of the column; global route has no overflow,
+so there is no congestion map to draw.
+
+.. image:: ../doc/images/run14_trial_place_b.png
+
+The change is in flow/floorplan.tcl from the commit that brought this
+section on, for the next run; run 14's layouts, built with the flow of
+``cd0e01f``, do not have it, and it has not been taken past global route.
