@@ -353,12 +353,15 @@ stage had just written and the one saved with the main route are the same
 file (``cmp``), and the resumed route's iterations repeat section 7's trial
 exactly (1,611, 851, 737 ... violations). The make went on with outline
 B's repair route and then stopped (exit 2, outline A's stage); outline B
-was then taken to its GDS with ``make THREADS=7 gds-b`` and the make was
-started a last time for the sign-off (below).
+was then taken to its GDS with ``make THREADS=7 gds-b``, and its sign-off
+was run by hand with the make's command (below).
 
-Outline B's repair route, in the make: clean after 27 iterations (the
-run of section 7 needed 32; the spot treatment does not act on a clean
-route, so the difference is the router's own), then the diode round.
+Outline B's repair route, in the make: clean after 28 iterations, then
+one diode round (121 diodes, clean after 13 iterations); the spot
+treatment had nothing to act on. Its database (``5_3_eco.odb``, written
+at 03:52) is the same file as section 7's (``cmp``), so the count of 32
+iterations given in section 7 was misread from that log; the route took
+28 there as well.
 
 Outline A's repair route, resumed: the first spot round ended its 40
 iterations with 1 violation (2 from the 27th iteration to the 32nd, 1
@@ -369,15 +372,16 @@ Cause of outline B's detours. The nets of section 7's outline-B repair
 route that are over four times their half perimeter (32 nets over 150 um)
 were read from its database (``5_3_eco.odb`` of that run, a probe script
 outside the flow). The four longest, 3.3 to 3.6 mm for half perimeters
-of 239 to 555 um, each join a repair buffer in the state banks' read
+of 237 to 557 um (the stage's own detour list), each join a repair buffer in the state banks' read
 channel (y = 691 to 792 um) to cells just west of the bank column
 (x = 2,285 to 2,310 um); ``net12597`` runs from ``wire12597`` at
 (2,440, 767) to ``u_smoother.u_gain_mult.p[28]_reg`` at (2,291, 854),
 and its global-route guide goes north to y = 1,600 um, east to
-x = 2,994 um and back. In the placed database of run 14's outline B, 33
-of the gain multiplier's 79 registers lie west of the bank column and 46
-in the 140 um strip east of it, and the read channel between the banks
-holds 633 of the repair's wire buffers and the smoother's clock tree
+x = 2,994 um and back. In run 14's outline B (placed and repaired
+databases alike), 33 of the gain multiplier's 79 registers lie west of
+the bank column and 46 in the 140 um strip east of it, and after the
+repair stage the read channel between the banks holds 633 of the
+repair's wire buffers and the smoother's clock tree
 (186 logic cells besides), so the multiplier's own nets must cross the
 column through that channel or go round the banks. On outline A, with
 449 um east of the column, all 79 registers lie east of it (its nets were
@@ -439,3 +443,87 @@ so there is no congestion map to draw.
 The change is in flow/floorplan.tcl from the commit that brought this
 section on, for the next run; run 14's layouts, built with the flow of
 ``cd0e01f``, do not have it, and it has not been taken past global route.
+
+Outline B after the repair route (``eco_drt_summary.rpt``, extracted,
+slow corner unless named): setup -2.944 ns (TNS -7.971 ns), hold -0.055 /
+-0.095 / -0.060 ns at ss / tt / ff, 1,029 slew pins and 3 capacitance
+pins, the figures of section 7. The make then stopped on outline A's
+stage (exit 2, 04:13), and ``make THREADS=7 gds-b`` took outline B on:
+the hold stage (flow/eco_hold.tcl) put a delay cell at each of 4 hold
+misses (three ``dlygate4sd1_1`` on ``u_subtractor.slots[5]`` registers,
+one ``buf_1`` on ``frm_last_reg``), after which hold was +0.237 / +0.112 /
++0.044 ns and setup -2.944 ns (TNS -7.996 ns), 1,031 slew pins; fill and
+GDS followed (04:17).
+
+Sign-off of outline B. ``signoff run signoff/pcc_narrow.toml --record -j
+7`` ran in the clone from 05:15 (the make's command for this level, by
+hand so that it ran beside outline A's stage; ``build/pcc/signoff_pcc_narrow.log``).
+An earlier run of the same level without ``--record`` (with an ``--out``
+folder of its own, 04:18 to 05:34) gave the same figures and verdicts,
+but for the record check, which failed there on the changed figures. The
+recorded run ended at 06:14 (59 minutes; the kit's DRC deck ended last,
+3,901 s after the start):
+``SIGNOFF FAIL pcc_narrow (not signed off): 26 passed; failed: clocks;
+open: slack, electrical; not applicable: lock, rebuilt, levels, faults,
+record``. It wrote outline B's figures to runs/signoff.csv (copied from
+the clone: setup -2.94425 ns, hold +0.043791 ns, 164.123 mW, 82,798
+synthesized cells, 4.59885 m of wire). The lock check is not applicable
+in the clone, which has no locked copy of the limits beside it;
+``signoff lock`` passes in the working checkout.
+
+The three failing checks:
+
+- slack: setup -2.944 ns at ss, ``u_smoother.u_gain_mult.row_carry_q[0]_reg``
+  to ``p[28]_reg``, 20 of 21,511 endpoints, 7.996 ns in all; every hold
+  item passes (worst +0.044 ns).
+- electrical: 1,031 pins over the slew limit at ss (worst
+  ``u_smoother.u_gain_mult.p[28]_reg/D``, 3.444 ns), 106 at tt and 62 at
+  ff (worst the diodes ``ANTENNA_1104`` and ``ANTENNA_1106`` on
+  ``net13083``, 2.303 ns at tt); capacitance over on 3 pins at ss
+  (``wire12597/X`` 564.4 fF against 495.3 fF, ``u_state0`` ``dout1[11]``
+  44.91 fF against 27.56 fF), 2 at tt, 1 at ff.
+- clocks: port skew 0.8752 ns at ss (``frm_last_reg/CLK`` at 8.37 ns
+  against a mean of 7.495 ns; 2 of 179 port registers over 0.5 ns), and
+  599.93 ps of clock slew at tt on 7 of 10,501 register clock pins (worst
+  ``u_subtractor.slots[5].word[21]_reg/CLK``). Read from the final
+  database: ``frm_last_reg`` is clocked through ``eco_clock_slew_0``, a
+  clock-slew buffer that the repair stage put in front of it alone (3 um
+  of wire), which adds its delay to a port register that the port-register
+  step had placed in the window; the 7 ``slots[5]`` registers hang on
+  ``eco_clock_slew_net_26``, another such buffer's net, which the repair
+  route laid with 1,134 um of wire for registers within about 60 um of
+  each other north of ``u_state1`` (x = 2,509 to 2,548 um, y = 1,254 to
+  1,306 um), the area where ``_031150_``, ``net2324`` and the other
+  detoured nets of the list above lie.
+
+DRC with the kit's deck (3 of 3, density not checked), LVS (11 of 11,
+SRAMs as the kit's black boxes), equivalence, structure, RTL comparison,
+gate-level simulation (24 of 24), antenna, routing, grid, IR, power,
+placement, macros, mutants, coverage and bench pass. Power 164.12 mW at
+the workload's activity. The own checks on outline B's final netlist and
+database, run by hand with the make's commands (``scripts/scan_shift.py``,
+``scripts/xcheck.py``, ``make check-final-b``): scan shift passed (8 of 8
+chains), X check passed (0 control outputs unknown), floorplan check
+passed. The pin comparison needs both outlines and did not run; the
+hand-off views were not written.
+
+Outline A's repair route, resumed: the second spot round also ended its
+40 iterations with 1 violation, a short on met1 between ``net6412`` and
+the ``vccd1`` rail at x = 2,270.72 um, y = 747.76 to 748.24 um (the rail
+between the rows at y = 745.28 and 748.00 um), beside the net's driver
+``wire6412`` (``buf_4``) and one of its loads, ``_086228_/B`` (``nor2_1``)
+in the row below; the marker sat at the same place before and after the
+second round moved ``_086430_`` and ``wire6412``. The first diode round
+(75 diodes, then a jumper and one diode more) ended after 38 iterations
+with that 1 violation; the second (5 diodes) was routing, with a third
+and the spot rounds after them to come, when the session had to end, so
+the stage was stopped there and outline A has no database after its
+repair route.
+
+Next: for outline A, a short that includes a supply rail is not cleared
+by moving the cells under it two sites; read the short's shapes on the
+probe's database and treat it at its cause in the spot treatment. For
+outline B, run the new floorplan through detailed route and the repair
+stage; the clock-slew buffers of the repair stage need the port-register
+window to hold after them, and their nets the same detour check as the
+data nets.

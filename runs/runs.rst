@@ -527,3 +527,30 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 0 after 32 iterations
      - 1,743 cells changed, 6,224 nets routed again; the make stopped on outline A's stage
+   * - 14
+     - closure_run14
+     - repair route resumed (``cd0e01f``), outline A: spot treatment, diode rounds
+     - --
+     - --
+     - --
+     - --
+     - 1 short
+     - 7 shorts to 1 after two spot rounds (``net6412`` on the ``vccd1`` rail); diode rounds still routing at the session's end, no GDS
+   * - 14
+     - closure_run14
+     - outline B to GDS and ``signoff run --record`` (``cd0e01f``)
+     - -2.944
+     - -7.996
+     - +0.044 (ff, after the hold stage)
+     - --
+     - 0 (kit deck)
+     - SIGNOFF FAIL, 26 passed (failed clocks; open slack, electrical); 1,031 slew pins at ss, clocks failed (port skew 0.875 ns, clock slew 600 ps)
+   * - 14
+     - closure_run14
+     - trial: outline B's strip east of the state banks soft-blocked, to global route (4 threads)
+     - -1.313 (after antenna repair)
+     - -14.235
+     - -0.352 (ss, before the repair stage)
+     - 0
+     - --
+     - gain multiplier all west of the column; run 14's B: -2.276 ns, 5 tracks

@@ -16,16 +16,16 @@ pcc,timed_endpoints,45323
 pcc,wire_length_um,4.49851e+06
 pcc_narrow,bench_backpressure_cycles,8.632
 pcc_narrow,bench_sample_cycles,8
-pcc_narrow,cell_area_um2,914032
-pcc_narrow,core_area_um2,6.8877e+06
-pcc_narrow,die_area_um2,7.00519e+06
-pcc_narrow,excepted_endpoints,558
+pcc_narrow,cell_area_um2,932612
+pcc_narrow,core_area_um2,6.88671e+06
+pcc_narrow,die_area_um2,7.00418e+06
+pcc_narrow,excepted_endpoints,548
 pcc_narrow,exceptions,24
-pcc_narrow,hold_slack_ns,-0.070821
+pcc_narrow,hold_slack_ns,0.043791
 pcc_narrow,max_delays_ns,12.5
 pcc_narrow,period_ns,12.5
-pcc_narrow,power_mw,162.353
-pcc_narrow,setup_slack_ns,-0.60321
-pcc_narrow,synth_cells,83045
-pcc_narrow,timed_endpoints,45328
-pcc_narrow,wire_length_um,4.5043e+06
+pcc_narrow,power_mw,164.123
+pcc_narrow,setup_slack_ns,-2.94425
+pcc_narrow,synth_cells,82798
+pcc_narrow,timed_endpoints,45387
+pcc_narrow,wire_length_um,4.59885e+06

@@ -15,7 +15,8 @@ Outline A after detailed routing and fill (run 10, commit `7f33caa`), 3488 x 219
 
 The picture is written by flow/finish.tcl and scaled to 720 pixels with
 ImageMagick; doc/images also holds outline B after routing
-(final_b.png, 3199 x 2190 um) and the placements of both outlines.
+(final_b.png, 3199 x 2190 um) and the placements of both outlines, and
+run 14's outline B after routing and fill (run14_final_b.png).
 
 ## Status
 
@@ -96,30 +97,51 @@ register, so that step 12 only adds and clamps. This takes about 4 ns of
 logic out of the worst setup path of both outlines, which no placement or
 repair could shorten. The bench (16 of 16), coverage and mutants (the
 same four survivors) pass on it; 82,816 cells after synthesis; each
-outline is 0.46 um narrower. Through global route (`make grt-a grt-b
-THREADS=7`) no state write-data path is among the worst; the worst are
-wire paths (A -1.251 ns, B -2.276 ns after the antenna repair) of the
-kind that the repair stage closes. Run 14's clean-checkout `make
-signoff` (commit `d105174`) routed both outlines in detail and ran the
-repair stage on the extracted routes: setup -2.737 ns (A) and -2.959 ns
-(B) on the routed, extracted layouts, -0.222 and -0.479 ns estimated once
-the buffer runs were out. Outline B's repair route ended clean, with
-setup -2.944 ns on extracted wires, every failing path in the smoother's
-gain multiplier (a net routed over 15 times its half perimeter, 3.44 ns
-of slew), hold -0.095 ns before the hold stage and 1,029 slew pins.
-Outline A's repair route ended its 40 iterations with 7 shorts at two
-spots, and routing those nets again left the same 7 after 40 more, so
-the stage was stopped; the make then stopped without a GDS of this freeze
-(runs/closure_run14.rst, section 7). The repair route now moves the cells
-under such spots and routes their neighbourhood again; on a copy of
-outline A's route this went from 1,611 violations to 2 in 29 iterations
-and had not ended clean when the session ended. No layout of this freeze
-has been signed off yet.
+outline is 0.46 um narrower.
+
+Run 14's `make -j2 THREADS=7 signoff` started from a clean clone on an
+empty build folder and was resumed over three sessions in the same build
+folder, at commit `cd0e01f` for its last stages (content stamps redo a
+stage only when its inputs change; section 8 of the record says which
+steps were run by hand and why). Outline B reached its GDS and its
+sign-off, `signoff run signoff/pcc_narrow.toml --record -j 7` (the make's
+sign-off command for that level, run by hand beside outline A's repair
+route):
+
+| level | verdict (run 14, `cd0e01f`) | checks that fail |
+|---|---|---|
+| `pcc_narrow` (outline B) | SIGNOFF FAIL, 26 passed: failed clocks; open slack, electrical (05:15 to 06:14) | slack: setup -2.944 ns at ss in the smoother's gain multiplier, hold met at every corner; electrical: 1,031 slew pins at ss, 3 capacitance pins; clocks: 2 of 179 port registers over 0.5 ns from the mean arrival (`frm_last_reg` 0.875 ns late), 600 ps clock slew on 7 pins at tt |
+| `pcc` (outline A) | not run | its repair route did not end within the session |
+
+DRC with the kit's deck, LVS, equivalence, structure, RTL comparison,
+gate-level simulation, antenna, routing, IR and power pass on outline B,
+and its own checks pass (scan shift through 8 of 8 chains, X check,
+floorplan check). The worst path and the slew and capacitance misses are
+the gain multiplier's nets: placement split the multiplier across the
+state-bank column (33 registers west, 46 in the 140 um strip east of
+it), the banks' read channel was full of repair buffers, and the repair
+route sent four of its nets 3.3 to 3.6 mm round the banks. The clock
+misses come from two clock-slew buffers of the repair stage: one makes a
+port register late, the other's net was routed 1,134 um for a 60 um
+cluster north of the banks. The floorplan now soft-blocks that strip in
+outline B but for a band at each read-port side pin; a trial through
+global route kept the whole multiplier west of the column, with no
+overflow and setup -1.313 ns after the antenna repair against -2.276 ns
+(section 8). It has not been taken through detailed route.
+
+Outline A's repair route moved the cells under its 7 shorts and routed
+their neighbourhood again: 1 violation was left after two such rounds, a
+short on met1 between `net6412` and the `vccd1` rail beside
+`wire6412`, and the diode rounds that follow were still routing when the
+session had to end, so outline A of this freeze has no GDS and no
+sign-off.
 
 The own checks passed on run 10's final netlists and databases: scan shift
 through all 8 chains of each outline, the X check, the pin comparison of
 the two outlines and the floorplan check of each outline
-(runs/closure_run10.rst section 5). They have not run on run 12's results.
+(runs/closure_run10.rst section 5). On run 14's outline B the scan shift
+(8 of 8 chains), the X check and the floorplan check pass; the pin
+comparison needs outline A's final database and has not run.
 
 Closed:
 
@@ -130,10 +152,12 @@ Closed:
 - self-checking testbench: 16 bench items pass on the RTL (signoff bench),
   coverage 99.41% of lines and 99.14% of branches
 - gatesim passes on the synthesized netlist and on the final netlists of
-  both outlines of run 10 and of run 12's third start, from every start
+  both outlines of run 10 and of run 12's third start, and on the
+  synthesized and final netlists of run 14's outline B, from every start
   the command uses
 - DRC with the kit's deck: no marker on either GDS of run 10 or of run
-  12's third start (the npc.2 pairs of runs 7 and 8 are gone with `and2_0`)
+  12's third start, nor on run 14's outline B (the npc.2 pairs of runs 7
+  and 8 are gone with `and2_0`)
 - equivalence, crossings, LVS (SRAMs as the kit's black boxes), routing,
   grid, static IR drop (0.068% on each rail in run 10), power and
   placement pass on both levels; antenna passes on outline B in run 10 and
@@ -152,41 +176,40 @@ Closed:
 Open, each with its figure and cause in signoff/pending (the attempts on
 each are listed in runs/closure_run11.rst, section 5,
 runs/closure_run12.rst, sections 5 and 11, runs/closure_run13.rst,
-section 6, and runs/closure_run14.rst); the pending rows give run 12's
-figures at the earlier freeze, run 10's are in the table below:
+section 6, and runs/closure_run14.rst, sections 7 and 8). The rows of
+outline B give run 14's figures at the new freeze; those of outline A
+give run 12's at the earlier freeze, since outline A of run 14 has no
+sign-off; run 10's are in the table below:
 
-- slack: outline A setup -0.446 ns (fourth start, 9 endpoints; the Kalman
-  filter's state write data; the third start's -0.470 ns ran through 33
-  small repeaters to `u_state0`, which the fourth start removed), hold
-  met at every corner after the hold stage (0.5 ps short at tt on one
-  endpoint without it); outline B
-  setup -0.645 ns (19 endpoints; the Kalman filter's state write data,
-  12.5 ns of logic), hold met at every corner. Run 10: A -0.875 ns, B
-  -0.603 ns, hold -0.007 to -0.071 ns. The new freeze (run 14) takes 4 ns
-  of logic out of the state write-data path; its layout is being built
-  and has no sign-off yet
-- electrical: 830 (A, fourth start; 825 in the third) and 847 (B) pins
-  over the 0.5 ns slew limit at ss, 51 and 56 at tt, 2 and 11 at ff, none
-  over a capacitance limit: long
-  nets driven by strong repair buffers and routed 1.0 to 3.4 times their
-  half perimeter, some sent round crowded gcells by the repair's
-  incremental route (run 10: 1,689 and 1,921 at ss); a second repair
-  round on outline B's repaired database took it from 847 to 547 at ss
-  (20 at ff), and its sign-off ended SIGNOFF OPEN, 28 passed, with setup
-  -0.508 ns, hold met and only slack and electrical open on their
-  pending rows, which now quote it (runs/closure_run13.rst, section 6)
-- clocks (both outlines) and antenna (outline A) failed in release 1.0
-  (run 10, no repair stage): port registers of clk up to 0.930 ns (A) and
-  0.571 ns (B) from their mean arrival, clock slew up to 316 ps (A) and
-  248 ps (B) at tt, and one net over the antenna ratio on outline A; they
-  pass in run 12's third start
-- no whole `make signoff` with the repair stage has reached a sign-off:
-  run 13 was stopped in outline A's diode round (outline B reached its
-  GDS with run 12's figures), and run 14, at the new freeze, stopped in
-  outline A's repair route on 7 shorts that did not clear (outline B's
-  repair route ended clean with setup -2.944 ns in the smoother's gain
-  multiplier); the own checks and the hand-off views have not run on a
-  repaired layout
+- slack: outline B (run 14) setup -2.944 ns on 20 endpoints, all in the
+  smoother's gain multiplier, hold met at every corner; at the earlier
+  freeze it reached -0.508 ns (run 13's second repair round). Outline A
+  (run 12, earlier freeze) setup -0.446 ns on 9 endpoints, the Kalman
+  filter's state write data, which the new freeze shortens by about
+  4 ns of logic; hold met at every corner after the hold stage. Run 10:
+  A -0.875 ns, B -0.603 ns, hold -0.007 to -0.071 ns
+- electrical: outline B (run 14) 1,031 pins over the 0.5 ns slew limit at
+  ss (106 at tt, 62 at ff) and 3 over a capacitance limit, from the same
+  detoured nets (547 at ss and none over capacitance in run 13 at the
+  earlier freeze); outline A (run 12) 830 slew pins at ss, 51 at tt, 2 at
+  ff: long nets driven by strong repair buffers and routed 1.0 to 3.4
+  times their half perimeter. Run 10: 1,689 and 1,921 at ss
+- clocks: outline B (run 14) 2 port registers over 0.5 ns from the mean
+  arrival and 600 ps of clock slew on 7 register pins at tt, both behind
+  clock-slew buffers of the repair stage (the check passed on both
+  outlines in run 12's third start and on outline B in run 13). Release
+  1.0 (run 10, no repair stage) failed it on both outlines and the
+  antenna check on outline A
+- outline A at the new freeze: one short (`net6412` on the `vccd1` rail)
+  left by its repair route after two rounds of the spot treatment; no
+  GDS, no sign-off
+- no whole `make signoff` with the repair stage has reached a sign-off
+  of both levels: run 13 was stopped in outline A's diode round, and run
+  14 took only outline B to its sign-off (SIGNOFF FAIL); the own checks have run on run 14's
+  outline B alone (the pin comparison needs both outlines) and the
+  hand-off views have not been written from a repaired layout
+- outline B's new floorplan (the strip east of the state banks) has been
+  taken through global route only
 - the Liberty models carry none of the SDC's 5% derates, so they read 0.16
   to 0.46 ns optimistic against flat timing on run 10 (runs/views.rst,
   section 9)
@@ -197,11 +220,12 @@ figures at the earlier freeze, run 10's are in the table below:
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`7e184a9` with an empty HOME and 4 threads, beside the repair-route trial
-on outline A: 4 passed, 0 failed in 1,197 s (sign-off function checks
-370 s, flow to global placement 631 s, early sign-off 134 s and 61 s).
-The commit after it changes only a record and the README. Before that,
-it passed on `7c4d87c` in 1,120 s and on `7e231d7` in 834 s.
+`4463123` with an empty HOME and 4 threads, beside outline A's repair
+route and outline B's sign-off: 4 passed, 0 failed in 1,340 s (sign-off
+function checks 402 s, flow to global placement 733 s, early sign-off
+144 s and 60 s). The commits after it change only records, the README
+and signoff/pending. Before that, it passed on `370e26d` in 1,233 s and
+on `7e184a9` in 1,197 s.
 
 ## Targets and results
 
