@@ -520,9 +520,17 @@ and the spot rounds after them to come, when the session had to end, so
 the stage was stopped there and outline A has no database after its
 repair route.
 
+A copy of the resumed stage that writes its database after the first
+spot round (a probe outside the flow, from the same saved main route, 7
+threads) was started at 06:05 to read the short's shapes; its route
+iterations ran at about one core on average, and it had reached its
+fifth iteration of 40 when the session had to end, so the shapes have
+not been read.
+
 Next: for outline A, a short that includes a supply rail is not cleared
-by moving the cells under it two sites; read the short's shapes on the
-probe's database and treat it at its cause in the spot treatment. For
+by moving the cells under it two sites; save the route after each spot
+round, read the short's shapes and treat it at its cause in the spot
+treatment. For
 outline B, run the new floorplan through detailed route and the repair
 stage; the clock-slew buffers of the repair stage need the port-register
 window to hold after them, and their nets the same detour check as the
