@@ -116,14 +116,16 @@ route):
 DRC with the kit's deck, LVS, equivalence, structure, RTL comparison,
 gate-level simulation, antenna, routing, IR and power pass on outline B,
 and its own checks pass (scan shift through 8 of 8 chains, X check,
-floorplan check). The worst path and the slew and capacitance misses are
-the gain multiplier's nets: placement split the multiplier across the
+floorplan check). The worst path and the worst slew and capacitance
+misses are on the gain multiplier's nets: placement split the multiplier across the
 state-bank column (33 registers west, 46 in the 140 um strip east of
 it), the banks' read channel was full of repair buffers, and the repair
-route sent four of its nets 3.3 to 3.6 mm round the banks. The clock
-misses come from two clock-slew buffers of the repair stage: one makes a
-port register late, the other's net was routed 1,134 um for a 60 um
-cluster north of the banks. The floorplan now soft-blocks that strip in
+route sent four of its nets 3.3 to 3.6 mm round the banks (why two
+read-data pins of `u_state0` carry more than their limit was not read).
+The worst clock misses come from two clock-slew buffers of the repair
+stage: one makes a port register (`frm_last_reg`) late, the other's net
+was routed 1,134 um for a 60 um cluster north of the banks; the second
+port register over the window was not read. The floorplan now soft-blocks that strip in
 outline B but for a band at each read-port side pin; a trial through
 global route kept the whole multiplier west of the column, with no
 overflow and setup -1.313 ns after the antenna repair against -2.276 ns
