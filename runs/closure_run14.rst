@@ -483,7 +483,9 @@ The three failing checks:
   (``wire12597/X`` 564.4 fF against 495.3 fF, ``u_state0`` ``dout1[11]``
   44.91 fF against 27.56 fF), 2 at tt, 1 at ff.
 - clocks: port skew 0.8752 ns at ss (``frm_last_reg/CLK`` at 8.37 ns
-  against a mean of 7.495 ns; 2 of 179 port registers over 0.5 ns), and
+  against a mean of 7.495 ns; 2 of 179 port registers over 0.5 ns; the
+  same register is 0.495 ns late at tt and 0.325 ns at ff, within the
+  limit), and
   599.93 ps of clock slew at tt on 7 of 10,501 register clock pins (worst
   ``u_subtractor.slots[5].word[21]_reg/CLK``). Read from the final
   database: ``frm_last_reg`` is clocked through ``eco_clock_slew_0``, a
