@@ -517,10 +517,12 @@ between the rows at y = 745.28 and 748.00 um), beside the net's driver
 in the row below; the marker sat at the same place before and after the
 second round moved ``_086430_`` and ``wire6412``. The first diode round
 (75 diodes, then a jumper and one diode more) ended after 38 iterations
-with that 1 violation; the second (5 diodes) was routing, with a third
-and the spot rounds after them to come, when the session had to end, so
-the stage was stopped there and outline A has no database after its
-repair route.
+with that 1 violation, the second (5 diodes) after 30 with the same 1,
+and the antenna check then found no net over its ratio. The spot rounds
+after the diode rounds started on the same marker (the same two cells
+moved, 47 nets routed again) and were at their 27th iteration with 2
+violations at 07:00, when the session had to end; the stage was stopped
+there, and outline A has no database after its repair route.
 
 A copy of the resumed stage that writes its database after the first
 spot round (a probe outside the flow, from the same saved main route, 7

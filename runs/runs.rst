@@ -535,7 +535,7 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - --
      - 1 short
-     - 7 shorts to 1 after two spot rounds (``net6412`` on the ``vccd1`` rail); diode rounds still routing at the session's end, no GDS
+     - 7 shorts to 1 after two spot rounds (``net6412`` on the ``vccd1`` rail), kept through two diode rounds; a third spot round routing at the session's end, no GDS
    * - 14
      - closure_run14
      - outline B to GDS and ``signoff run --record`` (``cd0e01f``)

@@ -134,9 +134,9 @@ overflow and setup -1.313 ns after the antenna repair against -2.276 ns
 Outline A's repair route moved the cells under its 7 shorts and routed
 their neighbourhood again: 1 violation was left after two such rounds, a
 short on met1 between `net6412` and the `vccd1` rail beside
-`wire6412`, and the diode rounds that follow were still routing when the
-session had to end, so outline A of this freeze has no GDS and no
-sign-off.
+`wire6412`; the diode rounds that follow kept it and left no antenna
+net, and a third spot round on it was still routing when the session had
+to end, so outline A of this freeze has no GDS and no sign-off.
 
 The own checks passed on run 10's final netlists and databases: scan shift
 through all 8 chains of each outline, the X check, the pin comparison of
@@ -222,12 +222,12 @@ sign-off; run 10's are in the table below:
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`4463123` with an empty HOME and 4 threads, beside outline A's repair
-route and outline B's sign-off: 4 passed, 0 failed in 1,340 s (sign-off
-function checks 402 s, flow to global placement 733 s, early sign-off
-144 s and 60 s). The commits after it change only records, the README
-and signoff/pending. Before that, it passed on `370e26d` in 1,233 s and
-on `7e184a9` in 1,197 s.
+`9cdf0de` with an empty HOME and 4 threads, beside outline A's repair
+route: 4 passed, 0 failed in 1,312 s (sign-off function checks 409 s,
+flow to global placement 686 s, early sign-off 147 s and 69 s). The
+commits after it change only a record and the README. Before that, it
+passed on `4463123` (the floorplan change) in 1,340 s, beside outline B's
+sign-off, and on `370e26d` in 1,233 s.
 
 ## Targets and results
 
