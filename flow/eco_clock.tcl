@@ -170,16 +170,38 @@ note [format "  port registers: %d; early groups %d, late %d (window %.2f ns at 
 
 # Early port registers: delay cells beside their loads, at most three
 # registers a cell. A clkdlybuf4s50_2 reaches the 150 ps clock slew limit at
-# the typical corner with about 25 fF on its output.
+# the typical corner with about 25 fF on its output. The registers of one
+# cell lie within a reach of each other: grouped by net alone, in order of
+# x, two registers 380 um apart on an upper net of the tree
+# (clknet_4_15_0_clk_regs, run 14's outline B) shared one delay cell
+# between them, whose wire gave frm_last_reg a clock slew of 0.706 ns at
+# the slow corner; the clock-slew buffer that the repair stage then put in
+# front of it left it 0.875 ns late (sign-off's port skew).
 set max_delay_loads 3
+set delay_reach_um 30.0
 set split_groups [dict create]
 dict for {net_name members} $early_groups {
-  set members [lsort -real -index 2 [lmap member $members {
+  set clusters {}
+  foreach member [lsort -real -index 1 $members] {
     lassign $member iterm offset
-    list $iterm $offset [lindex [[$iterm getInst] getLocation] 0]
-  }]]
-  for {set first 0} {$first < [llength $members]} {incr first $max_delay_loads} {
-    dict lappend split_groups $net_name [lrange $members $first [expr {$first + $max_delay_loads - 1}]]
+    lassign [[$iterm getInst] getLocation] x y
+    set placed 0
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      lassign [lindex $clusters $i] cx cy chunk
+      if {[llength $chunk] < $max_delay_loads
+          && abs($x - $cx) <= $delay_reach_um * 1000
+          && abs($y - $cy) <= $delay_reach_um * 1000} {
+        lset clusters $i [list $cx $cy [concat $chunk [list $member]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $x $y [list $member]]
+    }
+  }
+  foreach cluster $clusters {
+    dict lappend split_groups $net_name [lindex $cluster 2]
   }
 }
 

@@ -24,11 +24,15 @@ file delete $summary
 # ECO_DRT_RESUME=1 starts from the saved detailed route (5_3_eco_drt.odb)
 # and the list of changed nets written with it, for a stage stopped in its
 # antenna rounds; make never sets it.
-set resume [expr {[info exists ::env(ECO_DRT_RESUME)] && $::env(ECO_DRT_RESUME) eq "1"}]
+# ECO_DRT_RESUME=spot starts from the database saved after the last spot
+# round (5_3_eco_spot.odb, below) with its marker report, and goes on with
+# the later spot rounds; for a stage stopped there. make sets neither.
+set resume_mode [expr {[info exists ::env(ECO_DRT_RESUME)] ? $::env(ECO_DRT_RESUME) : ""}]
+set resume [expr {$resume_mode in {1 spot}}]
 
 read_kit_views
 read_eco_corner_views
-read_db $out_dir/[expr {$resume ? "5_3_eco_drt.odb" : "5_3_eco_grt.odb"}]
+read_db $out_dir/[dict get {"" 5_3_eco_grt.odb 1 5_3_eco_drt.odb spot 5_3_eco_spot.odb} $resume_mode]
 set block [ord::get_db_block]
 
 set_wire_values
@@ -102,15 +106,39 @@ if {!$resume} {
 # (every other cell locked) puts them where they have free neighbours, and
 # the wires of every net with a pin within the halo of a marker, and of the
 # moved cells' nets, are destroyed and routed again.
-proc violation_boxes {report} {
-  set boxes {}
+# A marker whose spot has been treated once keeps its short (run 14,
+# outline A: net6412 across the vccd1 rail at the state banks' channel mouth,
+# left by a second round that moved the two cells under it by 3.2 um at most
+# and kept through two diode rounds). From the second round on, a spot gets
+# room on both sides: every cell of the marker's signal nets within 20 um of
+# it moves as well, with a padding of four sites, and every net within twice
+# the halo is routed again.
+proc violation_markers {report} {
+  set markers {}
+  set nets {}
   set handle [open $report]
   while {[gets $handle line] >= 0} {
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [list $x0 $y0 $x1 $y1]
+    if {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+      set nets {}
+      foreach src [split [string trim $srcs] " "] {
+        if {[regexp {^net:(.+)$} $src -> name]} {
+          lappend nets $name
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend markers [list [list $x0 $y0 $x1 $y1] $nets]
+      set nets {}
     }
   }
   close $handle
+  return $markers
+}
+
+proc violation_boxes {report} {
+  set boxes {}
+  foreach marker [violation_markers $report] {
+    lappend boxes [lindex $marker 0]
+  }
   return $boxes
 }
 
@@ -138,6 +166,39 @@ proc insts_near {boxes halo} {
   return [dict values $found]
 }
 
+# The core cells on a marker's signal nets within the given distance of it
+proc marker_net_insts {markers reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found [dict create]
+  foreach marker $markers {
+    lassign $marker box names
+    lassign $box x0 y0 x1 y1
+    foreach name $names {
+      # The report escapes brackets; the database may or may not
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+          continue
+        }
+        set bb [$inst getBBox]
+        if {[$bb xMax] / double($dbu) >= $x0 - $reach && [$bb xMin] / double($dbu) <= $x1 + $reach
+            && [$bb yMax] / double($dbu) >= $y0 - $reach && [$bb yMin] / double($dbu) <= $y1 + $reach} {
+          dict set found [$inst getName] $inst
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
 proc signal_nets_of {insts} {
   set nets [dict create]
   foreach inst $insts {
@@ -152,25 +213,42 @@ proc signal_nets_of {insts} {
   return [dict values $nets]
 }
 
-proc clear_violation_spots {report rounds halo} {
+# Rounds first .. rounds-1. After each round's route the database is saved
+# as 5_3_eco_spot.odb and the marker report copied with the call's label and
+# the round, so that a stopped stage resumes there (ECO_DRT_RESUME=spot).
+proc clear_violation_spots {report first rounds halo label} {
+  global out_dir
   set block [ord::get_db_block]
-  for {set round 0} {$round < $rounds} {incr round} {
+  for {set round $first} {$round < $rounds} {incr round} {
     if {![file exists $report]} {
       return 0
     }
+    set markers [violation_markers $report]
     set boxes [violation_boxes $report]
     if {[llength $boxes] == 0} {
       return 0
     }
     set moved [insts_near $boxes 0.5]
-    set around [insts_near $boxes $halo]
+    if {$round == 0} {
+      set padding 2
+      set reach $halo
+    } else {
+      set padding 4
+      set reach [expr {2 * $halo}]
+      foreach inst [marker_net_insts $markers 20.0] {
+        if {$inst ni $moved} {
+          lappend moved $inst
+        }
+      }
+    }
+    set around [insts_near $boxes $reach]
     set names {}
     foreach inst $moved {
-      lappend names [$inst getName]
+      lappend names "[$inst getName] ([[$inst getMaster] getName] at [join [$inst getLocation] ,])"
     }
     start_incremental_keeping_guides
     foreach inst $moved {
-      dpl::set_padding_inst $inst 2 2
+      dpl::set_padding_inst $inst $padding $padding
     }
     legalize_only $moved
     foreach inst $moved {
@@ -188,13 +266,15 @@ proc clear_violation_spots {report rounds halo} {
         odb::dbWire_destroy $wire
       }
     }
-    note [format "  detailed route left %d markers (round %d): %d cells under them moved (%s), %d nets within %.0f um routed again" \
-      [llength $boxes] $round [llength $moved] [join $names " "] [llength $nets] $halo]
+    note [format "  detailed route left %d markers (%s, round %d): %d cells under them moved with %d sites each side (%s), %d nets within %.0f um routed again" \
+      [llength $boxes] $label $round [llength $moved] $padding [join $names "; "] [llength $nets] $reach]
     end_incremental_keeping_guides
     detailed_route \
       -output_drc $report \
       -droute_end_iter $::drt_end_iter \
       -verbose 1
+    write_db $out_dir/5_3_eco_spot.odb
+    file copy -force $report [file rootname $report]_${label}_$round.rpt
   }
   set left [llength [violation_boxes $report]]
   note [format "  detailed route: %d markers left" $left]
@@ -203,14 +283,14 @@ proc clear_violation_spots {report rounds halo} {
 
 # Violations left: their spots as above (routing only the nets with
 # violations again did not clear them in run 14)
-clear_violation_spots $out_dir/eco_violations.rpt 2 5
+clear_violation_spots $out_dir/eco_violations.rpt [expr {$resume_mode eq "spot" ? 1 : 0}] 2 5 route
 
 antenna_rounds $out_dir eco_antennas $out_dir/eco_violations.rpt
 
 # The diode rounds' routes stop at the same bound; in run 13 it was outline
 # A's first diode round that went on with one violation. Spots that they
 # leave get the same treatment.
-clear_violation_spots $out_dir/eco_violations.rpt 2 5
+clear_violation_spots $out_dir/eco_violations.rpt 0 2 antenna
 report_detours $changed
 
 check_port_nets $block
