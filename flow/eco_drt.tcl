@@ -213,6 +213,59 @@ proc signal_nets_of {insts} {
   return [dict values $nets]
 }
 
+# The router's marker file can name a violation that its own checker does
+# not find in the database that the router wrote: in run 15's trial of the
+# second spot round on run 14's outline A, the report named the short of
+# net6412 across the vccd1 rail at the same place, while drt::check_drc on
+# the saved database found nothing in that box (the first round's database:
+# the short, a met1 jog of net6412 across the rail). Each marker is checked
+# so, in a box 2 um round it, and only the markers found again count.
+proc confirmed_markers {report} {
+  set boxes [violation_boxes $report]
+  if {[llength $boxes] == 0} {
+    return 0
+  }
+  # One check over the markers' bounding box, 2 um round it
+  lassign [lindex $boxes 0] ux0 uy0 ux1 uy1
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set ux0 [expr {min($ux0, $x0)}]
+    set uy0 [expr {min($uy0, $y0)}]
+    set ux1 [expr {max($ux1, $x1)}]
+    set uy1 [expr {max($uy1, $y1)}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set check [file rootname $report]_check.rpt
+  file delete $check
+  # A checker that cannot run confirms every marker, so that the rounds go on
+  if {[catch {
+    drt::check_drc -box [lmap value [list [expr {$ux0 - 2}] [expr {$uy0 - 2}] [expr {$ux1 + 2}] [expr {$uy1 + 2}]] {
+      expr {round($value * $dbu)}
+    }] -output_file $check
+  } message]} {
+    note [format "    the checker did not run (%s): %d markers taken as found" $message [llength $boxes]]
+    return [llength $boxes]
+  }
+  set found_boxes [expr {[file exists $check] ? [violation_boxes $check] : {}}]
+  set confirmed 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set found 0
+    foreach other $found_boxes {
+      lassign $other ox0 oy0 ox1 oy1
+      if {$ox1 >= $x0 - 0.5 && $ox0 <= $x1 + 0.5 && $oy1 >= $y0 - 0.5 && $oy0 <= $y1 + 0.5} {
+        set found 1
+      }
+    }
+    if {$found} {
+      incr confirmed
+    }
+    note [format "    marker at (%.2f, %.2f) - (%.2f, %.2f): %s by the checker on the written database" \
+      $x0 $y0 $x1 $y1 [expr {$found ? "found again" : "not found"}]]
+  }
+  return $confirmed
+}
+
 # Rounds first .. rounds-1. After each round's route the database is saved
 # as 5_3_eco_spot.odb and the marker report copied with the call's label and
 # the round, so that a stopped stage resumes there (ECO_DRT_RESUME=spot).
@@ -226,6 +279,11 @@ proc clear_violation_spots {report first rounds halo label} {
     set markers [violation_markers $report]
     set boxes [violation_boxes $report]
     if {[llength $boxes] == 0} {
+      return 0
+    }
+    if {[confirmed_markers $report] == 0} {
+      note [format "  detailed route: %d markers in the router's report, none found again in the database (%s)" \
+        [llength $boxes] $label]
       return 0
     }
     set moved [insts_near $boxes 0.5]
@@ -277,8 +335,9 @@ proc clear_violation_spots {report first rounds halo label} {
     file copy -force $report [file rootname $report]_${label}_$round.rpt
   }
   set left [llength [violation_boxes $report]]
-  note [format "  detailed route: %d markers left" $left]
-  return $left
+  set confirmed [confirmed_markers $report]
+  note [format "  detailed route: %d markers left in the router's report, %d of them found again in the database" $left $confirmed]
+  return $confirmed
 }
 
 # Violations left: their spots as above (routing only the nets with

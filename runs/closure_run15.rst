@@ -1,0 +1,193 @@
+============================================================================
+Run 15: outline B's east strip, the clock tree's port delay groups, stubborn
+repair-route spots
+============================================================================
+
+Run 15 is ``make -j2 THREADS=7 signoff`` at ``nice 5`` from a clean clone
+on an empty build folder, at the RTL freeze of run 14. It carries three
+flow changes over run 14:
+
+- flow/floorplan.tcl (commit ``4463123``): outline B's strip east of the
+  state banks is soft-blocked but for a 40 um band at each side pin of the
+  banks' read ports (run 14 record, section 8). Outline A is unchanged.
+- flow/eco_clock.tcl (commit ``968864e``): early port registers of one
+  clock net share a delay cell only within 30 um of each other (section 1).
+- flow/eco_drt.tcl (commit ``968864e``): a violation spot that the repair
+  route's first spot round leaves is treated with more room (section 2).
+
+1 Port delay groups (clock tree and repair stages)
+==================================================
+
+Cause. In run 14's outline B, sign-off's port skew check failed on
+``frm_last_reg``, 0.875 ns from the mean arrival of ``clk`` at the slow
+corner. Read from that run's routed database (``5_2_route.odb``, a probe
+script outside the flow): the clock tree stage had hung two early port
+registers of ``clknet_4_15_0_clk_regs``, an upper net of the tree,
+``frm_last_reg`` at x = 2,312 um and ``skid_data[13]_reg`` at
+x = 2,690 um, on one delay cell (``eco_port_delay_010336``,
+clkdlybuf4s25_2) placed between them, since flow/eco_clock.tcl grouped the
+early registers of a net by their order in x alone, three to a cell. The
+delay cell's 380 um of wire gave ``frm_last_reg`` a clock slew of
+0.706 ns at the slow corner (the repair stage's log); the repair stage's
+clock-slew buffer (``eco_clock_slew_0``) then put a further buffer delay
+in front of it.
+
+Change. The early port registers of one net are clustered as the
+clock-slew step clusters its registers: a register joins the first
+cluster whose first register lies within 30 um in x and in y, three
+registers a cluster at most, most-early first.
+
+Trial. The clock tree stage was run on run 14's outline-B placement
+(``3_place.odb``) in a worktree, 4 threads (not the make's 7, so the tree
+differs in detail from run 14's): the stage found 1 early group on
+``clknet_4_15_0_clk_regs`` and gave its two registers a delay cell each
+(0.495 and 0.494 ns early, clkdlybuf4s25_2), and 49 late port registers
+moved up the tree, as before.
+
+2 Stubborn spots in the repair route
+====================================
+
+Cause. In run 14 outline A's repair route left one short after its first
+spot round: ``net6412`` (driven by the repair buffer ``wire6412``, buf_4
+at (2,269.18, 748.00), MX) across the ``vccd1`` met1 rail at
+x = 2,270.72 um, y = 747.76 to 748.24 um. The second round moved the two
+cells under the marker (``_086430_``, ``wire6412``; 3.2 um at most) and
+routed 47 nets again, and the short came back; two diode rounds and a
+third spot round kept it. Read from the saved main route
+(``5_3_eco_drt.odb``): the spot lies in a block of abutting cells
+north-west of ``u_state0``'s top-left corner (x = 2,254 to 2,288 um,
+y = 737 to 756 um), the rows full, among them eight of the repair's wire
+and load-slew buffers; ``net6412`` has seven pins spread from
+(2,254, 737) to (2,313, 797).
+
+Change. From a spot's second round on, the cells of the marker's signal
+nets within 20 um of it move with the cells under it, with four sites of
+padding each side (two in the first round), and the nets within 10 um
+(5 um in the first round) are routed again. Each spot round now saves its
+database (``5_3_eco_spot.odb``) and its marker file, and
+``ECO_DRT_RESUME=spot`` resumes the stage from there; two rounds follow the
+main route and two the diode rounds, as before.
+
+Trial. The stage was run in a worktree of ``968864e`` (three spot rounds
+in that trial's copy of the script; the committed one has two) on a copy
+of run 14's saved main route of outline A (``ECO_DRT_RESUME=1``, 7
+threads at ``nice 10``, beside the make):
+
+- first spot round: the same 7 cells moved and 143 nets routed again as
+  in run 14, and the same iterations (1,611, 851, 737, 694 ...
+  violations) to the same single marker, ``net6412`` on the ``vccd1``
+  rail at (2,270.72, 747.76) - (2,270.86, 748.24) on met1, after 40
+  iterations (07:24 to 09:31). In its saved database ``net6412`` has a
+  met1 jog from (2,270.79, 747.49) to (2,270.79, 749.19) across the rail,
+  from the row below to ``wire6412``'s output pin.
+- second spot round (the new treatment): 4 cells moved with 4 sites of
+  padding (``_086430_``, ``wire6412``, ``_086331_``, ``_086228_``;
+  ``wire6412`` went to the row below, (2,269.18, 745.28), R0), 126 nets
+  within 10 um routed again; 507 violations at the first iteration, 1
+  from the 28th, and the router's marker file at the end of its 40
+  iterations named the same short in the same box.
+- The saved database of that round has no such shape: ``net6412`` now
+  reaches ``wire6412``'s output from below (met1 at y = 745.79 um, an
+  li1-to-met1 via at (2,270.79, 746.13)), and the router's own checker,
+  ``drt::check_drc`` run on that database in a session of its own, finds
+  nothing in the box (x = 2,250 to 2,290 um, y = 735 to 760 um). On the
+  first round's database the same command finds the short. Over the whole
+  die it finds one marker on the second round's database: an li1
+  minimum-step marker on the port net ``sts_drop`` at (3,473.6, 93.4),
+  which the router's report does not name and which was not read further.
+  The third round of the trial was stopped.
+
+So the second round did clear the short, and the router's marker file
+named it still. The stage now checks each marker of the report with
+``drt::check_drc`` in a box 2 um round the markers before a spot round
+and at the end of the rounds (``confirmed_markers`` in flow/eco_drt.tcl),
+and treats or counts only the markers found again; a checker that cannot
+run confirms them all. The check was run on the two saved databases with
+their marker files: it finds the marker on the first round's database
+(1 of 1) and not on the second's (0 of 1). The same may have held for
+run 14's outline A, whose later rounds' databases were not saved.
+
+3 The make to global route
+==========================
+
+Start. The make was started at 07:22 (2026-12-27) at commit ``75488cb``
+in a clean clone with an empty build folder, stopped at 07:25 with
+synthesis written (the clock tree change of section 1 was to go in
+before the clock tree stage), run to placement of both outlines
+(``make -j2 THREADS=7 place-a place-b``), and started again at 07:36 at
+``968864e`` (``make -j2 THREADS=7 signoff``), which kept synthesis to
+placement by their content stamps. The times are in the clone's
+``start.txt``.
+
+Placement repeats run 14 where its inputs do: outline A's placement
+summary is run 14's line for line (second repair -0.007 ns, 92,593
+cells), and outline B's is section 8's trial of run 14 but for the
+fourth decimal of two TNS figures (same floorplan, 7 threads against 4).
+From the clock tree on, both outlines differ from run 14, since the port
+delay groups changed: outline A's stage placed 26 delay cells for 9 early
+groups (run 14: 24), outline B's 32 for 14 early groups and moved 36 late
+port registers (run 14: 1 delay cell, 49 late).
+
+Global route (``grt_summary.rpt``, slow corner unless named):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - A, run 14
+     - A, run 15
+     - B, run 14
+     - B, run 15
+   * - setup WNS, global route before repair (ns)
+     - -1.186
+     - -1.278
+     - -1.681
+     - -1.345
+   * - setup WNS after repair (ns)
+     - -1.149
+     - -0.561
+     - -0.643
+     - -2.969
+   * - setup WNS / TNS after antenna repair (ns)
+     - -1.251 / -45.669
+     - -1.989 / -15.880
+     - -2.276 / -18.357
+     - -0.640 / -6.414
+   * - hold WNS after antenna repair, slow / fast (ns)
+     - -0.017 / -0.038
+     - -0.435 / -0.503
+     - +0.256 / +0.033
+     - +0.057 / -0.008
+   * - overflow after repair (tracks)
+     - 0
+     - 0
+     - 5
+     - 0
+
+Outline B: overflow 0 at the first global route and after repair, and
+-0.640 ns after the antenna repair, on ``u_forward.u_kalman.st_wdata[28]_reg``
+to ``u_state1``; then ``u_subtractor.calc_slot[1]_reg`` into the slots'
+word registers (-0.37 ns). No gain multiplier path is among the failing
+ones. This is the best outline B at global route of any run at this
+freeze.
+
+Outline A: -1.989 ns (``u_forward.u_kalman.st_addr[1]_reg`` to
+``u_state1``, then ``u_sequencer.sm_bank_reg`` to ``u_state0``) and hold
+-0.435 ns at slow, -0.503 ns at fast on ``u_subtractor.read_symbol[*]_reg``
+to ``u_sequencer.sb_st_seen[*]_reg``. Cause of the hold miss, read with
+``report_checks -format full_clock_expanded`` on ``5_1_grt.odb`` and a
+probe of its guides: the capture clock arrives 1.69 ns after the launch
+clock, 1.36 ns of it on ``net9813``, a net of the tree between the repair
+buffer ``wire9813`` (buf_12, at (2,363, 762), which the clock tree
+stage's electrical repair put on ``clknet_4_11_0_clk_regs``) and five
+sinks, two leaf buffers among them, within x = 2,111 to 2,363 um and
+y = 762 to 941 um (0.48 pF at slow). Its global-route guides cover x =
+1,780 to 2,374 um and y = 242 to 1,125 um, 3,878 um of guide for a half
+perimeter of about 430 um: the clock net, which may use met3 and met4
+only, was sent round the crowded mouth of the state banks' read channel
+on the west side of the bank column, the same block of logic where run
+14's repair route kept its short (section 2). Cell density there, in 40
+um windows, is 62 to 87% (x = 2,080 to 2,320 um, y = 680 to 1,000 um).
+This stage repairs neither; the repair stage works on the routed clock
+(port registers, clock slew, hold).
