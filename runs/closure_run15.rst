@@ -191,3 +191,46 @@ on the west side of the bank column, the same block of logic where run
 um windows, is 62 to 87% (x = 2,080 to 2,320 um, y = 680 to 1,000 um).
 This stage repairs neither; the repair stage works on the routed clock
 (port registers, clock slew, hold).
+
+4 Detailed route, repair stage (to this session's end)
+======================================================
+
+Outline B's detailed route (flow/drt.tcl) ended its main route clean
+after 20 iterations and its diode round (90 antenna nets, 127 diodes)
+clean; ``5_2_route.odb`` was written at 10:37, 2 h 23 min after global
+route. Its repair stage (flow/eco.tcl, ``eco_summary.rpt``; slow corner
+unless named), against run 14's outline B:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - B, run 14
+     - B, run 15
+   * - setup WNS / TNS on the extracted route (ns)
+     - -2.959 / -23.018
+     - -1.253 / -4.837
+   * - hold WNS at ss / ff on the extracted route (ns)
+     - +0.193 / 0.000
+     - -0.205 / -0.062
+   * - pins over the slew limit, over the capacitance limit
+     - 2,335, 7
+     - 1,920, 10
+   * - buffer runs taken out (runs, buffers)
+     - 110, 1,070
+     - 29, 433
+   * - setup WNS after that, estimated wires (ns)
+     - -0.479
+     - +0.028
+   * - clock-slew buffers
+     - 27
+     - 27
+   * - nets to route again
+     - 6,224
+     - 5,951
+
+The repair route of outline B (flow/eco_drt.tcl, at ``968864e``, the
+script before section 2's check) started at about 11:00. Outline A's
+detailed route ended its main route clean after 22 iterations and was in
+its first diode round (88 antenna nets, 179 diodes, a jumper) at 11:20.

@@ -554,3 +554,39 @@ uncertainty; a dash means the stage did not produce the figure.
      - 0
      - --
      - gain multiplier all west of the column; run 14's B: -2.276 ns, 5 tracks
+   * - 15
+     - closure_run15
+     - trial: second spot round on run 14's outline A repair route (``968864e``)
+     - --
+     - --
+     - --
+     - --
+     - 0 in the checker's box
+     - the router's report still named the ``vccd1`` short; ``drt::check_drc`` on the saved database found it after the first round and not after the second
+   * - 15
+     - closure_run15
+     - ``make signoff`` from a clean clone (``968864e``), global route, outline A
+     - -1.989 (after antenna repair)
+     - -15.880
+     - -0.435 (ss), -0.503 (ff)
+     - 0
+     - --
+     - hold from a clock net of the tree sent round the state banks' channel mouth (3,878 um of guide, half perimeter about 430 um)
+   * - 15
+     - closure_run15
+     - ``make signoff`` from a clean clone (``968864e``), global route, outline B
+     - -0.640 (after antenna repair)
+     - -6.414
+     - +0.057 (ss), -0.008 (ff)
+     - 0
+     - --
+     - strip east of the state banks soft-blocked; run 14: -2.276 ns, 5 tracks
+   * - 15
+     - closure_run15
+     - ``make signoff`` (``968864e``), detailed route extracted and repair stage, outline B
+     - -1.253 (extracted route); +0.028 after the buffer runs' removal, estimated
+     - -4.837
+     - -0.205 (ss, extracted route)
+     - --
+     - 0 (router, main route after 20 iterations)
+     - 1,920 slew and 10 capacitance pins on the extracted route (run 14: 2,335 and 7), 186 and 3 after repair, estimated; repair route at the session's end

@@ -138,6 +138,35 @@ short on met1 between `net6412` and the `vccd1` rail beside
 net, and a third spot round on it was still routing when the session had
 to end, so outline A of this freeze has no GDS and no sign-off.
 
+Run 15 (runs/closure_run15.rst) is the next `make -j2 THREADS=7 signoff`
+from a clean clone on an empty build folder, at commit `968864e`
+(synthesis and placement from its first start at `75488cb`, whose flow
+scripts up to placement are the same). Its changes: outline B's
+strip east of the state banks is soft-blocked (run 14, section 8); the
+clock tree stage shares a delay cell among early port registers only
+within 30 um (in run 14 one cell served two registers 380 um apart and
+made `frm_last_reg` the port-skew miss); and a stubborn spot of the
+repair route gets more room in its second round. A trial of that second
+round on run 14's outline A cleared the `vccd1` short in the database,
+which the router's marker file still named; the router's own checker
+(`drt::check_drc`) on the saved databases finds the short after the first
+round and not after the second, so the stage now treats and counts only
+the markers that the checker finds again (commit `b104682`, after the
+make's start). At the session's end run 15 had reached:
+
+| outline | global route, after antenna repair | detailed route | repair stage |
+|---|---|---|---|
+| A | setup -1.989 ns, hold -0.435 ns (ss) / -0.503 ns (ff), overflow 0 | main route clean after 22 iterations, in its first diode round | not started |
+| B | setup -0.640 ns (run 14: -2.276 ns), hold +0.057 / -0.008 ns, overflow 0 | clean (20 iterations and one diode round) | extracted route -1.253 ns (run 14: -2.959 ns), 1,920 slew pins (2,335); +0.028 ns and 186 slew pins after repair on estimated wires; its repair route was running |
+
+Outline A's hold miss at global route comes from a net of its clock
+tree that global route sent round the crowded mouth of the state banks'
+read channel (3,878 um of guide for about 430 um of half perimeter),
+which makes the capture clock of `u_sequencer.sb_st_seen[*]_reg` 1.69 ns
+late; the repair stage works on the routed clock. The run goes on from
+its content stamps in the same build folder; no stage after the repair
+stage and no sign-off of run 15 exists yet.
+
 The own checks passed on run 10's final netlists and databases: scan shift
 through all 8 chains of each outline, the X check, the pin comparison of
 the two outlines and the floorplan check of each outline
@@ -178,7 +207,8 @@ Closed:
 Open, each with its figure and cause in signoff/pending (the attempts on
 each are listed in runs/closure_run11.rst, section 5,
 runs/closure_run12.rst, sections 5 and 11, runs/closure_run13.rst,
-section 6, and runs/closure_run14.rst, sections 7 and 8). The rows of
+section 6, runs/closure_run14.rst, sections 7 and 8, and
+runs/closure_run15.rst, sections 1 and 2). The rows of
 outline B give run 14's figures at the new freeze; those of outline A
 give run 12's at the earlier freeze, since outline A of run 14 has no
 sign-off; run 10's are in the table below:
@@ -202,16 +232,20 @@ sign-off; run 10's are in the table below:
   outlines in run 12's third start and on outline B in run 13). Release
   1.0 (run 10, no repair stage) failed it on both outlines and the
   antenna check on outline A
-- outline A at the new freeze: one short (`net6412` on the `vccd1` rail)
-  left by its repair route after two rounds of the spot treatment; no
-  GDS, no sign-off
+- outline A at the new freeze: no GDS, no sign-off. Run 14's repair
+  route ended on one marker (`net6412` on the `vccd1` rail) that a trial
+  shows cleared in the database by the second spot round while the
+  router's marker file still named it; run 15 has not reached that stage
 - no whole `make signoff` with the repair stage has reached a sign-off
   of both levels: run 13 was stopped in outline A's diode round, and run
-  14 took only outline B to its sign-off (SIGNOFF FAIL); the own checks have run on run 14's
+  14 took only outline B to its sign-off (SIGNOFF FAIL); run 15 had
+  reached outline B's repair route and outline A's diode round at this
+  session's end; the own checks have run on run 14's
   outline B alone (the pin comparison needs both outlines) and the
   hand-off views have not been written from a repaired layout
 - outline B's new floorplan (the strip east of the state banks) has been
-  taken through global route only
+  taken through detailed route and the repair stage's estimate in run
+  15; its repair route, GDS and sign-off have not been reached
 - the Liberty models carry none of the SDC's 5% derates, so they read 0.16
   to 0.46 ns optimistic against flat timing on run 10 (runs/views.rst,
   section 9)
