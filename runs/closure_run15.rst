@@ -105,7 +105,11 @@ and treats or counts only the markers found again; a checker that cannot
 run confirms them all. The check was run on the two saved databases with
 their marker files: it finds the marker on the first round's database
 (1 of 1) and not on the second's (0 of 1). The same may have held for
-run 14's outline A, whose later rounds' databases were not saved.
+run 14's outline A, whose later rounds' databases were not saved. The
+check was also run in the session of a detailed route, as the stage runs
+it (the second round's database read, one iteration of
+``detailed_route``, then the check): it ran and did not find the marker
+there either (0 of 1).
 
 3 The make to global route
 ==========================
@@ -231,6 +235,72 @@ unless named), against run 14's outline B:
      - 5,951
 
 The repair route of outline B (flow/eco_drt.tcl, at ``968864e``, the
-script before section 2's check) started at about 11:00. Outline A's
-detailed route ended its main route clean after 22 iterations and was in
-its first diode round (88 antenna nets, 179 diodes, a jumper) at 11:20.
+script before section 2's check) started at about 11:00.
+
+Outline A's detailed route ended its main route clean after 22
+iterations and its diode rounds clean (179 diodes and a jumper, then 4
+diodes, then 1, then 2); ``5_2_route.odb`` was written at 11:21, 2 h 42
+min after global route. Its repair stage, against run 14's outline A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - A, run 14
+     - A, run 15
+   * - setup WNS / TNS on the extracted route (ns)
+     - -2.737 / -20.951
+     - -3.000 / -17.478
+   * - hold WNS at ss / tt / ff on the extracted route (ns)
+     - -0.129 / -0.083 / -0.044
+     - -1.089 / -0.757 / -0.486
+   * - pins over the slew limit, over the capacitance limit
+     - 2,189, 5
+     - 2,557, 8
+   * - buffer runs taken out (runs, buffers)
+     - 71, 690
+     - 140, 701
+   * - setup WNS after that, estimated wires (ns)
+     - -0.222
+     - -0.464
+   * - slew and capacitance pins after the long nets' repair, estimated
+     - 158, --
+     - 180, 4
+   * - nets to route again
+     - 6,531
+     - 6,664
+
+Outline A's hold on the extracted route is about 1 ns worse than in run
+14 at every corner; the paths were not read from this stage, but the
+size and the corners match the 1.69 ns late capture clock of section 3
+(``net9813``'s detour), which detailed route follows from the guides.
+The repair stage's hold repair then works on it with delay cells.
+Its repair route started at 11:44.
+
+5 State at the session's end
+============================
+
+At about 13:00 both outlines were in their repair routes (outline B at
+its 15th iteration of the main route, 331 violations at 12:15; outline A
+in its main route); the session's end stops the make. Every stage before
+the repair route has written its database (``5_3_eco_grt.odb`` of both
+outlines), so the make goes on from its content stamps in the same build
+folder. The clone is at ``968864e``; the next start brings it to the
+commit with section 2's check, which changes only flow/eco_drt.tcl, so
+the repair routes start again from ``5_3_eco_grt.odb`` and every earlier
+stage is kept.
+
+No fill, GDS, sign-off or own check of run 15 exists yet, so
+signoff/pending still lists run 14's misses of outline B and run 12's of
+outline A.
+
+Open from this run, besides the sign-off:
+
+- outline A's clock net ``net9813`` with 3,878 um of global-route guide
+  for about 430 um of half perimeter (section 3), and the hold and setup
+  misses on the sequencer registers behind it (``sm_bank_reg`` among
+  them, -1.524 ns at global route); whether the global route, its repair
+  or its antenna repair sent it round was not settled in this session.
+- the li1 minimum-step marker that ``drt::check_drc`` found on the port
+  net ``sts_drop`` of the trial database (section 2) was not read.

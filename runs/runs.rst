@@ -590,3 +590,12 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 0 (router, main route after 20 iterations)
      - 1,920 slew and 10 capacitance pins on the extracted route (run 14: 2,335 and 7), 186 and 3 after repair, estimated; repair route at the session's end
+   * - 15
+     - closure_run15
+     - ``make signoff`` (``968864e``), detailed route extracted and repair stage, outline A
+     - -3.000 (extracted route); -0.464 after the buffer runs' removal, estimated
+     - -17.478
+     - -1.089 (ss), -0.486 (ff), extracted route, before the stage's hold repair
+     - --
+     - 0 (router, main route after 22 iterations)
+     - 2,557 slew and 8 capacitance pins on the extracted route (run 14: 2,189 and 5), 180 and 4 after repair, estimated; repair route at the session's end

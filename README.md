@@ -156,14 +156,16 @@ make's start). At the session's end run 15 had reached:
 
 | outline | global route, after antenna repair | detailed route | repair stage |
 |---|---|---|---|
-| A | setup -1.989 ns, hold -0.435 ns (ss) / -0.503 ns (ff), overflow 0 | main route clean after 22 iterations, in its first diode round | not started |
+| A | setup -1.989 ns, hold -0.435 ns (ss) / -0.503 ns (ff), overflow 0 | clean (22 iterations and four diode rounds) | extracted route -3.000 ns, hold -1.089 ns at ss (run 14: -2.737 and -0.129 ns), 2,557 slew pins (2,189); -0.464 ns and 180 slew pins after repair on estimated wires, before its hold repair; its repair route was running |
 | B | setup -0.640 ns (run 14: -2.276 ns), hold +0.057 / -0.008 ns, overflow 0 | clean (20 iterations and one diode round) | extracted route -1.253 ns (run 14: -2.959 ns), 1,920 slew pins (2,335); +0.028 ns and 186 slew pins after repair on estimated wires; its repair route was running |
 
 Outline A's hold miss at global route comes from a net of its clock
 tree that global route sent round the crowded mouth of the state banks'
 read channel (3,878 um of guide for about 430 um of half perimeter),
 which makes the capture clock of `u_sequencer.sb_st_seen[*]_reg` 1.69 ns
-late; the repair stage works on the routed clock. The run goes on from
+late; the repair stage works on the routed clock, and the extracted
+route's hold miss of about 1 ns at every corner is of that size (its paths
+were not read). The run goes on from
 its content stamps in the same build folder; no stage after the repair
 stage and no sign-off of run 15 exists yet.
 
@@ -239,8 +241,7 @@ sign-off; run 10's are in the table below:
 - no whole `make signoff` with the repair stage has reached a sign-off
   of both levels: run 13 was stopped in outline A's diode round, and run
   14 took only outline B to its sign-off (SIGNOFF FAIL); run 15 had
-  reached outline B's repair route and outline A's diode round at this
-  session's end; the own checks have run on run 14's
+  reached the repair route of both outlines at this session's end; the own checks have run on run 14's
   outline B alone (the pin comparison needs both outlines) and the
   hand-off views have not been written from a repaired layout
 - outline B's new floorplan (the strip east of the state banks) has been
@@ -256,12 +257,11 @@ sign-off; run 10's are in the table below:
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`9cdf0de` with an empty HOME and 4 threads, beside outline A's repair
-route: 4 passed, 0 failed in 1,312 s (sign-off function checks 409 s,
-flow to global placement 686 s, early sign-off 147 s and 69 s). The
-commits after it change only a record and the README. Before that, it
-passed on `4463123` (the floorplan change) in 1,340 s, beside outline B's
-sign-off, and on `370e26d` in 1,233 s.
+`3aba905` with an empty HOME and 4 threads, beside run 15's repair stages:
+4 passed, 0 failed in 1,395 s (sign-off function checks 552 s, flow to
+global placement 636 s, early sign-off 147 s and 60 s). The commits after
+it change only records and the README. Before that, it passed on
+`9cdf0de` in 1,312 s and on `4463123` (the floorplan change) in 1,340 s.
 
 ## Targets and results
 
