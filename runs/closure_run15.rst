@@ -189,7 +189,7 @@ sinks, two leaf buffers among them, within x = 2,111 to 2,363 um and
 y = 762 to 941 um (0.48 pF at slow). Its global-route guides cover x =
 1,780 to 2,374 um and y = 242 to 1,125 um, 3,878 um of guide for a half
 perimeter of about 430 um: the clock net, which may use met3 and met4
-only, was sent round the crowded mouth of the state banks' read channel
+only, was sent (by the stage's antenna repair, section 5) round the crowded mouth of the state banks' read channel
 on the west side of the bank column, the same block of logic where run
 14's repair route kept its short (section 2). Cell density there, in 40
 um windows, is 62 to 87% (x = 2,080 to 2,320 um, y = 680 to 1,000 um).
@@ -300,7 +300,20 @@ Open from this run, besides the sign-off:
 - outline A's clock net ``net9813`` with 3,878 um of global-route guide
   for about 430 um of half perimeter (section 3), and the hold and setup
   misses on the sequencer registers behind it (``sm_bank_reg`` among
-  them, -1.524 ns at global route); whether the global route, its repair
-  or its antenna repair sent it round was not settled in this session.
+  them, -1.524 ns at global route). The global-route stage was run again
+  on run 15's clock tree of outline A (``4_cts.odb``, worktree, 4
+  threads; its figures equal the make's at global route and after
+  repair), with the guides of every clock net measured after each step:
+  ``net9813`` had 1,484 um of guide after the repair's global route and
+  3,878 um after the antenna repair, which also took
+  ``clknet_0_clk_regs`` to 2,601 um (half perimeter 718 um) and
+  ``clknet_0_u_forward.far_clk`` to 2,111 um (590 um). So the antenna
+  repair at global route (``repair_antennas`` with its incremental
+  reroute of the nets that get a diode) sent these clock nets round, and
+  the detailed route follows their guides. Next, for a later run (it
+  changes the global-route stage, so both outlines would route again):
+  keep each clock net's guides from before the antenna repair where the
+  repair's route reaches over 1.25 times as far, with stubs to its new
+  diodes, as the repair stage does for its changed nets.
 - the li1 minimum-step marker that ``drt::check_drc`` found on the port
   net ``sts_drop`` of the trial database (section 2) was not read.

@@ -160,8 +160,9 @@ make's start). At the session's end run 15 had reached:
 | B | setup -0.640 ns (run 14: -2.276 ns), hold +0.057 / -0.008 ns, overflow 0 | clean (20 iterations and one diode round) | extracted route -1.253 ns (run 14: -2.959 ns), 1,920 slew pins (2,335); +0.028 ns and 186 slew pins after repair on estimated wires; its repair route was running |
 
 Outline A's hold miss at global route comes from a net of its clock
-tree that global route sent round the crowded mouth of the state banks'
-read channel (3,878 um of guide for about 430 um of half perimeter),
+tree that the global-route stage's antenna repair sent round the crowded
+mouth of the state banks' read channel (1,484 um of guide before that
+repair, 3,878 um after it, for about 430 um of half perimeter),
 which makes the capture clock of `u_sequencer.sb_st_seen[*]_reg` 1.69 ns
 late; the repair stage works on the routed clock, and the extracted
 route's hold miss of about 1 ns at every corner is of that size (its paths
