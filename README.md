@@ -245,6 +245,10 @@ sign-off; run 10's are in the table below:
   reached the repair route of both outlines at this session's end; the own checks have run on run 14's
   outline B alone (the pin comparison needs both outlines) and the
   hand-off views have not been written from a repaired layout
+- the global-route stage's antenna repair can send clock nets of the
+  tree round crowded areas (outline A of run 15: `net9813` from 1,484 to
+  3,878 um of guide, and two root nets); keeping their earlier guides
+  would change that stage for both outlines and waits for run 15's end
 - outline B's new floorplan (the strip east of the state banks) has been
   taken through detailed route and the repair stage's estimate in run
   15; its repair route, GDS and sign-off have not been reached
