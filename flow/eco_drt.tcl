@@ -349,7 +349,7 @@ antenna_rounds $out_dir eco_antennas $out_dir/eco_violations.rpt
 # The diode rounds' routes stop at the same bound; in run 13 it was outline
 # A's first diode round that went on with one violation. Spots that they
 # leave get the same treatment.
-clear_violation_spots $out_dir/eco_violations.rpt 0 2 antenna
+clear_violation_spots $out_dir/eco_violations.rpt 0 2 5 antenna
 report_detours $changed
 
 check_port_nets $block
