@@ -89,6 +89,20 @@ if {!$resume} {
     -droute_end_iter $::drt_end_iter \
     -verbose 1
   write_db $out_dir/5_3_eco_drt.odb
+} elseif {$resume_mode eq "1"} {
+  # Resumed from the saved route: the router is run once on it before the
+  # diode rounds, so that it computes pin access without the diodes, as in
+  # a stage that was not stopped. Without this, run 15's outline B
+  # (resumed after a clean main route) computed pin access with its first
+  # round's 91 diodes in place, stopped with DRT-1231 at
+  # u_forward.u_kalman.phase_type[1].frequency_data[14]_reg/RESET_B, and
+  # after routing net368 again was left with 701 violations from its 12th
+  # iteration on; the stopped stage's own first diode round had 303 after
+  # 6 iterations and no DRT-1231.
+  detailed_route \
+    -output_drc $out_dir/eco_violations.rpt \
+    -droute_end_iter $::drt_end_iter \
+    -verbose 1
 }
 
 # ----------------------------------------------------------------------------
