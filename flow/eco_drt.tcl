@@ -90,18 +90,20 @@ if {!$resume} {
     -verbose 1
   write_db $out_dir/5_3_eco_drt.odb
 } elseif {$resume_mode eq "1"} {
-  # Resumed from the saved route: the router is run once on it before the
-  # diode rounds, so that it computes pin access without the diodes, as in
-  # a stage that was not stopped. Without this, run 15's outline B
-  # (resumed after a clean main route) computed pin access with its first
-  # round's 91 diodes in place, stopped with DRT-1231 at
-  # u_forward.u_kalman.phase_type[1].frequency_data[14]_reg/RESET_B, and
-  # after routing net368 again was left with 701 violations from its 12th
-  # iteration on; the stopped stage's own first diode round had 303 after
-  # 6 iterations and no DRT-1231.
+  # Resumed from the saved route, the router is run once before the diode
+  # rounds on the access points that the saved database keeps from the
+  # stopped stage. Computing pin access again in a new session failed on run
+  # 15's outline B (resumed after a clean main route), with and without its
+  # first round's 91 diodes in place: DRT-1231 at
+  # u_forward.u_kalman.phase_type[1].frequency_data[14]_reg/RESET_B, whose
+  # stored preferred access point the database has; routing its net
+  # (net368) again then left 701 violations from the 12th iteration on,
+  # where the stopped stage's own first diode round had 303 after 6
+  # iterations and no DRT-1231.
   detailed_route \
     -output_drc $out_dir/eco_violations.rpt \
     -droute_end_iter $::drt_end_iter \
+    -no_pin_access \
     -verbose 1
 }
 
