@@ -91,20 +91,14 @@ if {!$resume} {
   write_db $out_dir/5_3_eco_drt.odb
 } elseif {$resume_mode eq "1"} {
   # Resumed from the saved route, the router is run once before the diode
-  # rounds on the access points that the saved database keeps from the
-  # stopped stage. Computing pin access again in a new session failed on run
-  # 15's outline B (resumed after a clean main route), with and without its
-  # first round's 91 diodes in place: DRT-1231 at
-  # u_forward.u_kalman.phase_type[1].frequency_data[14]_reg/RESET_B, whose
-  # stored preferred access point the database has; routing its net
-  # (net368) again then left 701 violations from the 12th iteration on,
-  # where the stopped stage's own first diode round had 303 after 6
-  # iterations and no DRT-1231.
-  detailed_route \
-    -output_drc $out_dir/eco_violations.rpt \
-    -droute_end_iter $::drt_end_iter \
-    -no_pin_access \
-    -verbose 1
+  # rounds, with the same retries on a pin without access point as they
+  # have. Run 15's outline B, resumed after a clean main route, stopped with
+  # DRT-1231 at u_forward.u_kalman.phase_type[1].frequency_data[14]_reg/RESET_B
+  # in a new session, with and without its first round's 91 diodes in place,
+  # and also on the access points stored in the database (-no_pin_access);
+  # the stopped stage's own session routed that pin's net (net368) without
+  # the message.
+  route_with_access_retries $out_dir/eco_resume_route.log $out_dir/eco_violations.rpt
 }
 
 # ----------------------------------------------------------------------------
