@@ -21,9 +21,15 @@ proc eco_is_register {inst} {
 
 # Instances on port paths: the first registers after each input and the last
 # ones before each output, found through combinational cells only. Clocks,
-# resets and the test ports are left out, since scan enable alone reaches
-# every register.
-set eco_skipped_ports {clk ring_clk rst_n ring_rst_n scan_en scan_mode scan_in* scan_out*}
+# resets, scan enable and scan mode are left out, since they reach every
+# register. The scan chains' ends count: sign-off's port-skew check in
+# func mode takes the register that drives a scan output as a port
+# register, and in run 15's outline A the one before scan_out[5]
+# (u_subtractor.replica_q[12]_reg), which this step had left out, was
+# 0.679 ns before the mean arrival at ss. With the chains' ends, this list
+# has 218 registers on that database instead of 204 (a probe with both
+# lists on its final database).
+set eco_skipped_ports {clk ring_clk rst_n ring_rst_n scan_en scan_mode}
 
 proc eco_port_registers {} {
   global eco_skipped_ports

@@ -278,42 +278,58 @@ size and the corners match the 1.69 ns late capture clock of section 3
 The repair stage's hold repair then works on it with delay cells.
 Its repair route started at 11:44.
 
-5 State at the session's end
-============================
+5 Repair route to sign-off (second session)
+==========================================
 
-At about 13:00 both outlines were in their repair routes (outline B at
-its 15th iteration of the main route, 331 violations at 12:15; outline A
-in its main route); the session's end stops the make. Every stage before
-the repair route has written its database (``5_3_eco_grt.odb`` of both
-outlines), so the make goes on from its content stamps in the same build
-folder. The clone is at ``968864e``; the next start brings it to the
-commit with section 2's check, which changes only flow/eco_drt.tcl, so
-the repair routes start again from ``5_3_eco_grt.odb`` and every earlier
-stage is kept.
+The make was started again at 12:53 at ``783681e`` (``start.txt`` of the
+build folder lists every start and every step run by hand). Only the
+repair route was redone, from ``5_3_eco_grt.odb`` of both outlines.
 
-No fill, GDS, sign-off or own check of run 15 exists yet, so
-signoff/pending still lists run 14's misses of outline B and run 12's of
-outline A.
+5.1 A call with a missing argument
+----------------------------------
 
-Open from this run, besides the sign-off:
+Outline A's repair route ended its main route clean after 31 iterations
+(14:38), its diode
+rounds clean (53 diodes, a jumper and a diode, then one diode; no antenna
+net left at 14:57), and then stopped with a Tcl error: the call of
+``clear_violation_spots`` after the diode rounds lacked the halo argument
+that commit ``968864e`` added to that procedure (the trial of section 2
+ran only the call before the diode rounds). The make then waited for
+outline B, whose script had the same call. Commit ``298e91c`` passes the
+halo (5 um). Outline B had by then ended its main route clean after 37 iterations
+(14:46) and was in its first diode round; it was
+stopped there, since it would have stopped at the same line.
 
-- outline A's clock net ``net9813`` with 3,878 um of global-route guide
-  for about 430 um of half perimeter (section 3), and the hold and setup
-  misses on the sequencer registers behind it (``sm_bank_reg`` among
-  them, -1.524 ns at global route). The global-route stage was run again
-  on run 15's clock tree of outline A (``4_cts.odb``, worktree, 4
-  threads; its figures equal the make's at global route and after
-  repair), with the guides of every clock net measured after each step:
-  ``net9813`` had 1,484 um of guide after the repair's global route and
-  3,878 um after the antenna repair, which also took
-  ``clknet_0_clk_regs`` to 2,601 um (half perimeter 718 um) and
-  ``clknet_0_u_forward.far_clk`` to 2,111 um (590 um). So the antenna
-  repair at global route (``repair_antennas`` with its incremental
-  reroute of the nets that get a diode) sent these clock nets round, and
-  the detailed route follows their guides. Next, for a later run (it
-  changes the global-route stage, so both outlines would route again):
-  keep each clock net's guides from before the antenna repair where the
-  repair's route reaches over 1.25 times as far, with stubs to its new
-  diodes, as the repair stage does for its changed nets.
-- the li1 minimum-step marker that ``drt::check_drc`` found on the port
-  net ``sts_drop`` of the trial database (section 2) was not read.
+Both stages were then run by hand from their saved main routes
+(``ECO_DRT_RESUME=1``, which reads ``5_3_eco_drt.odb`` and the list of
+changed nets), with the make's environment and 7 threads:
+
+- outline A (``298e91c``, 15:07 to 15:27): diode rounds clean (53 diodes
+  and one diode, no jumper this time), extraction and reports. Its
+  ``5_3_eco.odb`` was kept for the later commits, which change only the
+  resumed stage's first route (below), by touching it and the later
+  products after the stamp was rewritten (content unchanged).
+- outline B, first resumed start (``298e91c``): its first diode round
+  (90 diodes and one) stopped with DRT-1231 (a pin without access point)
+  at ``u_forward.u_kalman.phase_type[1].frequency_data[14]_reg/RESET_B``,
+  and after the stage's retry, which routes that pin's net (``net368``,
+  25 pins) again, kept 701 violations from its 12th iteration on (the
+  stopped stage's own first diode round had 303 after 6 iterations). It
+  was stopped.
+- second start (``400ffb7``, a route before the diode rounds): the same
+  DRT-1231 in that route, without diodes.
+- third start (``88abfd4``, that route with ``-no_pin_access``, on the
+  preferred access points that the saved database stores, one of them
+  on this pin): the same DRT-1231.
+- fourth start (``40cd991``, that route with the diode rounds' retries):
+  the retry routed ``net368`` again and the route ended clean after 3
+  iterations (17, 4, 0 violations); the first diode round (90 diodes and
+  one) then followed the stopped stage's figures (1,943, 716, 549, 356,
+  356, 338, 329, 303, 303, ...) and ended clean; the second round put
+  one diode.
+
+So a stage resumed from the saved route meets DRT-1231 on a pin that the
+stopped stage's own session routed without it, with or without the
+diodes and with the stored access points; the retry (the pin's net
+routed again) clears it. Why the new session finds no access point there
+was not read.
