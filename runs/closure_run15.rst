@@ -4,8 +4,12 @@ repair-route spots
 ============================================================================
 
 Run 15 is ``make -j2 THREADS=7 signoff`` at ``nice 5`` from a clean clone
-on an empty build folder, at the RTL freeze of run 14. It carries three
-flow changes over run 14:
+on an empty build folder, at the RTL freeze of run 14, restarted in the
+same build folder in a second session and finished there by hand with
+the make's own commands (section 5 lists every start and step). Both
+outlines reached GDS and ``signoff run --record``: SIGNOFF FAIL on both,
+outline A -0.368 ns, outline B -0.413 ns, hold met, DRC clean (section
+7). It carries three flow changes over run 14:
 
 - flow/floorplan.tcl (commit ``4463123``): outline B's strip east of the
   state banks is soft-blocked but for a 40 um band at each side pin of the
@@ -282,7 +286,8 @@ Its repair route started at 11:44.
 ==========================================
 
 The make was started again at 12:53 at ``783681e`` (``start.txt`` of the
-build folder lists every start and every step run by hand). Only the
+build folder lists every start and every step run by hand); the last
+step, the views' read-back check, ended at 17:24. Only the
 repair route was redone, from ``5_3_eco_grt.odb`` of both outlines.
 
 5.1 A call with a missing argument
@@ -323,13 +328,330 @@ changed nets), with the make's environment and 7 threads:
   on this pin): the same DRT-1231.
 - fourth start (``40cd991``, that route with the diode rounds' retries):
   the retry routed ``net368`` again and the route ended clean after 3
-  iterations (17, 4, 0 violations); the first diode round (90 diodes and
-  one) then followed the stopped stage's figures (1,943, 716, 549, 356,
-  356, 338, 329, 303, 303, ...) and ended clean; the second round put
-  one diode.
+  iterations (17, 4, 0 violations); the first diode round (90 diodes)
+  went 1,943, 716, 549, 356, 356, 338, 329, 303, 303 (from the fourth
+  iteration on the stopped stage's own figures) and ended clean after
+  17 iterations; the second round (1 diode) ended clean after 7, and no
+  antenna net was left (15:41 to 16:31).
 
 So a stage resumed from the saved route meets DRT-1231 on a pin that the
 stopped stage's own session routed without it, with or without the
 diodes and with the stored access points; the retry (the pin's net
 routed again) clears it. Why the new session finds no access point there
 was not read.
+
+5.2 Repair-route results
+------------------------
+
+From ``eco_drt_summary.rpt`` (extracted again after the repair route;
+slow corner unless named):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - A
+     - B
+   * - setup WNS / TNS (ns)
+     - -0.368 / -24.122
+     - -0.413 / -2.502
+   * - hold WNS at ss / tt / ff (ns)
+     - -0.305 / -0.247 / -0.126
+     - +0.131 / +0.071 / +0.032
+   * - pins over the slew limit, over the capacitance limit
+     - 1,101, 6
+     - 702, 3
+   * - changed nets routed over 4 times their half perimeter
+     - 36 (worst ``fw_st_addr[1]``, 3,655 um for 207 um)
+     - 25 (worst ``net9742``, 3,413 um for 481 um)
+
+The hold stage (flow/eco_hold.tcl) found outline A's one hold miss,
+``sm_write_bank[1]_reg/SCD`` (-0.305 ns at ss), put a
+``dlygate4sd3_1`` in front of it and routed 2 nets again: hold +0.077 /
++0.047 / +0.026 ns at ss / tt / ff, setup unchanged.
+
+6 Trial: diode-only antenna repair at global route (outline A)
+===============================================================
+
+Cause (section 3 and the rerun of section 5 of the first session): the
+global-route stage's ``repair_antennas`` took outline A's clock net
+``net9813`` from 1,484 to 3,878 um of guide, and setup from -0.561 to
+-1.989 ns and hold from -0.001 to -0.435 ns at ss. Its first iteration
+put 203 jumpers on 185 nets (``GRT-0302``) besides 2,255 diodes; a
+jumper reroutes a net's segment on a higher layer.
+
+Trial: the stage's script with ``repair_antennas ... -diode_only`` (no
+jumpers), on run 15's outline-A clock tree (``4_cts.odb``), outside the
+flow (worktree of ``968864e``, ``flow/grt_probe_diode.tcl``, 1 thread,
+clock-net guides measured after each step, database and the 10 worst
+paths written at the end). Until the antenna repair it repeats the make's
+figures exactly. After it (``grt_summary.rpt`` of the trial):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after the antenna repair
+     - stage as run (jumpers and diodes)
+     - diodes only
+   * - diodes inserted (five iterations)
+     - 2,255, 186, 51, 8, 5 (and 227 jumpers)
+     - 2,484, 193, 79, 36, 20
+   * - ``net9813`` guide (half perimeter about 430 um)
+     - 3,878 um
+     - 1,725 um
+   * - ``clknet_0_clk_regs`` guide (half perimeter 718 um)
+     - 2,601 um
+     - 2,505 um
+   * - setup WNS / TNS at slow (ns)
+     - -1.989 / -15.880
+     - -6.709 / -28.191
+   * - hold WNS at slow / fast (ns)
+     - -0.435 / -0.503
+     - +0.159 / -0.006
+
+Without jumpers the clock detour of ``net9813`` is gone and hold is
+nearly met, but one address net of ``u_state1`` reads 5.6 ns: the worst
+path, ``u_smoother.st_we_reg`` to ``u_state1`` ``addr0[1]``, runs
+through a chain of 23 repeaters (``wire4092`` to ``wire4070``, most of
+them ``clkbuf_1``) that repair strung on the address wire, and
+``wire4086``, one of them, drives 418 fF (7.6 ns of slew); with jumpers
+that path is not among the worst (-1.989 ns is on another path). How the
+diode-only repair made that net so long was not read. So the jumpers are
+what sends the clock nets round, and without them a long data net goes
+wrong; the diode-only repair is not taken. The
+next attempt keeps the jumpers for signal nets and gives the clock nets
+back their guides from before the repair (section 8).
+
+7 Sign-off
+==========
+
+The make target's sign-off step was run as its own commands, each level
+as soon as its GDS was written (the make had stopped on outline A's
+failed repair route, section 5.1): ``signoff run signoff/pcc.toml
+--record -j 7`` from 15:48:54 to 16:27:55 (39 min) and ``signoff run
+signoff/pcc_narrow.toml --record -j 7`` from 16:35:53 to 17:13:30 (38
+min), in the clone (``40cd991`` checked out; the flow scripts that made
+both layouts are those of ``298e91c`` to ``40cd991`` as section 5 says).
+runs/signoff.csv comes from these two runs; runs/excerpts_run15.rst has
+the excerpts (scripts/excerpts.py). The lock item reads "there is no
+lock folder, so nothing was compared" in the clone; ``signoff lock``
+passes in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - check
+     - outline A (``pcc``)
+     - outline B (``pcc_narrow``)
+   * - verdict
+     - SIGNOFF FAIL, 25 passed; failed clocks; open slack, electrical
+     - SIGNOFF FAIL, 26 passed; failed clocks (only the stale pending
+       row: every clock item passes); open slack, electrical
+   * - setup, ss (ns)
+     - -0.368 (119 of 21,521 endpoints, 24.12 ns in all); run 12 -0.446
+     - -0.413 (8 of 21,511, 2.502 ns in all); run 14 -2.944
+   * - hold, ss / tt / ff (ns)
+     - +0.077 / +0.047 / +0.026
+     - +0.131 / +0.071 / +0.032
+   * - slew over 0.5 ns, ss / tt / ff (pins)
+     - 1,101 / 142 / 118 (worst 3.325 ns)
+     - 702 / 116 / 73 (worst 2.46 ns); run 14 1,031 at ss
+   * - capacitance over the limit, ss (pins)
+     - 6 (worst 558.1 fF against 341.5 fF)
+     - 3 (worst 468.4 fF against 365.3 fF)
+   * - port-register skew of clk, ss (ns)
+     - 0.679 in func (3 of 179 over 0.5)
+     - 0.388 (run 14: 0.875)
+   * - clock slew, tt (ps)
+     - 129.1
+     - 148.0 (run 14: 599.9)
+   * - DRC (kit deck), LVS, antenna, routing, IR, gatesim
+     - pass (0 DRC markers; IR 0.068%)
+     - pass (0 DRC markers; IR 0.068%)
+   * - power at the workload's activity (mW)
+     - 164.11
+     - 163.54
+
+Causes of the misses, read from the sign-off's own reports and the final
+databases:
+
+- Outline A setup: ``u_forward.u_tap_update.step[19]_reg`` to
+  ``echo[3].u_mult.row_carry_q[20]_reg``, 35 cells (8 of them repair
+  buffers) through the step-size fan-out and the multiplier rows, 11.74
+  ns of data path; the capture clock is 1.00 ns earlier than the launch,
+  0.28 ns once reconvergence pessimism is taken off.
+- Outline B setup: ``u_sequencer.write_index[7]_reg`` to
+  ``soft_count[5]_reg``, 31 cells, 11.5 ns of data path; the launch
+  register is a port register clocked through the repair stage's
+  port-register delay cell ``eco_port_delay_3513161`` (0.57 ns), and
+  launches 0.34 ns after the capture clock once reconvergence pessimism
+  is taken off. The port-register step does not look at the setup slack
+  of the paths that a delayed register launches.
+- Outline A electrical: the worst slew (``_079215_/B``) and capacitance
+  (``u_forward.u_kalman.st_addr[1]_reg/Q``, 558.1 fF) are on
+  ``fw_st_addr[1]``, a 4-pin net of 207 um half perimeter that the repair
+  route laid with 3,655 um of wire (36 such nets over 4 times their half
+  perimeter).
+- Outline B electrical: the worst slew and capacitance are on
+  ``u_subtractor.u_echo_fir.dual.tap_mult[2].u_mult_q.a[14]``, a 6-pin
+  net of 354 um half perimeter that ``tap[46]_reg`` drives alone (468.4
+  fF); its route was not read.
+- Both: read-data pins of ``u_state0`` carry 80 to 97 fF against their
+  27.56 fF limit; not read.
+- Outline A clocks: ``u_subtractor.replica_q[12]_reg``, which drives
+  ``scan_out[5]``, is 0.679 ns before the mean arrival at ss in func; the
+  repair stage's port-register step left the scan chains' ends out of its
+  list (section 9).
+
+Own checks and hand-off views (the make target's last steps): outline A's
+scan shift (8 of 8 chains), X check and floorplan check were run by hand
+with the make's commands after its sign-off, and ``make views-a`` wrote
+its views; then ``make own-checks`` and ``make THREADS=7 views
+check-views`` ran on both outlines (section 10).
+
+8 Attempts added by runs 13 to 15
+=================================
+
+The tables of runs/closure_run11.rst (section 5) and runs/closure_run12.rst
+(sections 5 and 11) gain these rows. "Signed off" means a whole
+``signoff run`` judged the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - check
+     - attempt (record)
+     - effect
+   * - slack, setup
+     - 8. A second repair round on the extracted result of the first
+       (runs/closure_run13.rst, section 6)
+     - outline B -0.645 to -0.508 ns, signed off (earlier freeze)
+   * -
+     - 9. RTL: the Kalman filter's frequency step shifted and saturated a
+       step earlier (runs/closure_run14.rst, sections 1 to 4; new freeze)
+     - about 4 ns of logic off the state write-data paths; outline A's
+       worst path is no longer the Kalman filter's (run 15, signed off)
+   * -
+     - 10. Outline B's strip east of the state banks soft-blocked but for
+       bands at the read ports' side pins (runs/closure_run14.rst,
+       section 8; section 3 here)
+     - outline B -2.944 ns (run 14) to -0.413 ns (run 15), signed off;
+       the gain multiplier stays west of the banks
+   * -
+     - 11. Repair route: stubborn spots treated with more room, markers
+       counted only where the router's checker finds them again (sections
+       2 and 5)
+     - outline A's repair route ends clean (run 14's stopped on one
+       marker); outline A -0.368 ns, signed off
+   * - slack, hold
+     - 6. Global-route antenna repair without jumpers, outline A (section
+       6, trial at global route)
+     - hold -0.435 to +0.159 ns at ss and -0.503 to -0.006 ns at ff, but
+       setup -1.989 to -6.709 ns on a long address net; not taken. Hold is
+       met at every corner on both outlines in run 15's sign-off with the
+       hold stage
+   * - electrical
+     - 7. The slew and setup attempts above (floorplan strip, repair
+       route) in one run
+     - outline B 1,031 slew pins at ss (run 14) to 702; outline A 1,101
+       (run 12 at the earlier freeze: 830), signed off
+   * - clocks
+     - 5. Early port registers share a delay cell only within 30 um
+       (section 1)
+     - outline B, with run 15's other changes: port skew 0.875 to 0.388
+       ns, clock slew 599.9 to 148.0 ps at tt; clocks pass (signed off,
+       section 7)
+   * -
+     - 6. The scan chains' end registers counted as port registers
+       (commit ``16864e3``; clock-tree and repair-stage trials on run 15's
+       outline A, section 9)
+     - at the clock tree: 218 port registers instead of 204, figures
+       unchanged; on the extracted route the repair stage's step takes 3
+       more early groups (single subtractor registers 0.59 to 0.69 ns
+       early) and 2 late registers. Not yet through a sign-off
+
+9 Trial: the scan chains' ends as port registers (outline A)
+============================================================
+
+Cause (section 7): sign-off's port-skew check in func mode counts the
+register that drives ``scan_out[5]`` as a port register, and the clock
+tree and repair stages' port-register list (``eco_port_registers`` in
+flow/eco_clock.tcl) left out every ``scan_in*`` and ``scan_out*`` port,
+on the ground that scan enable reaches every register; only scan enable
+and scan mode do.
+
+Change (commit ``16864e3``): the list skips clocks, resets, scan enable
+and scan mode only. A probe on run 15's final database of outline A
+(both lists) finds 218 registers instead of 204; the 14 new ones are the
+chains' first and last registers, ``u_subtractor.replica_q[12]_reg``
+among them.
+
+Trials in a worktree of ``16864e3`` (4 threads, outside the make):
+
+- clock tree stage on run 15's placement of outline A: 218 port
+  registers, the same 9 early groups and every figure of the stage's
+  summary as the make's (the new registers are inside the 0.30 ns window
+  there);
+- repair stage (flow/eco.tcl) on run 15's extracted route of outline A:
+  45 early groups instead of 42 (three single subtractor registers 0.688,
+  0.687 and 0.592 ns early, on ``clknet_leaf_84``, ``_115`` and
+  ``_119`` of ``subtractor_clk_regs``) and 2 late registers
+  (``u_forward.u_tap_update.derot_held[7]`` and ``[8]``, 0.388 ns late)
+  moved to an earlier leaf; 4 more cells, 8 more nets to route again;
+  the stage's slack after the buffer-run removal unchanged (-0.464 ns,
+  estimated).
+
+It changes the clock-tree stage's stamp, so both outlines take it from
+the clock tree on in the next run; it has not been through a repair
+route or a sign-off.
+
+10 Own checks, views and the pending list
+=========================================
+
+- Outline A, by hand with the make's commands after its sign-off:
+  ``scripts/scan_shift.py`` on ``a/final.v`` (8 of 8 chains return the
+  pattern at their length), ``scripts/xcheck.py`` (0 control outputs
+  unknown in or after reset), ``make check-final-a`` (floorplan check
+  passed); ``make views-a`` wrote its hand-off views. A first ``make
+  views-a``, started while outline A's sign-off was still running, began
+  by streaming ``a/final.gds`` again, which make took as out of date
+  (why was not found: ``final.odb`` and the stamps were older); it was
+  stopped at once. The GDS it wrote differs from a fresh stream of
+  ``final.def`` only in 1,036 bytes of date stamps, and the sign-off's
+  DRC of that layout passed.
+- ``make own-checks`` after outline B's sign-off (17:13 to 17:19): scan shift 8 of
+  8 chains on both final netlists, X check on both, pin comparison (154
+  pins in each, 104 south, 20 west, 2 north, 28 east, south and north
+  pins west of the narrow east edge), floorplan check of each outline:
+  0 failed.
+- ``make THREADS=7 views check-views`` (17:19 to 17:24): outline B's
+  views written (outline A's existed from ``make views-a``), the
+  read-back check passed, 29 items (mean clock-to-output of the Liberty
+  models 9.899 / 5.475 / 3.602 ns on A and 8.630 / 4.747 / 3.117 ns on B
+  at ss / tt / ff, each corner's model written in a session of its own).
+
+signoff/pending now lists exactly what run 15 failed: slack and
+electrical of both levels and clocks of ``pcc``; the row
+``pcc_narrow:clocks`` is gone, since nothing fails under it.
+
+11 Open after run 15
+====================
+
+- Setup on both outlines (-0.368 and -0.413 ns), each on one long path
+  with the clock against it (section 7). Outline B's launch register is
+  delayed by the port-register step without a look at the setup slack of
+  the paths it launches: the step should leave a register whose
+  launched paths have less slack than the delay it would add.
+- Slew and capacitance: the worst of each outline is one long net, on A
+  from the repair route's detours (36 changed nets over 4 times their
+  half perimeter). The ``u_state0`` read-data loads are not read.
+- Outline A's clocks: commit ``16864e3`` (section 9), not yet signed off.
+- The global-route stage's jumpers and the clock nets (section 6): keep
+  the clock nets' guides from before the antenna repair.
+- The resumed repair route's DRT-1231 (section 5.1) is handled by the
+  retry; its cause in the router was not read.
+- No uninterrupted ``make signoff`` has signed off both levels.

@@ -599,3 +599,30 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 0 (router, main route after 22 iterations)
      - 2,557 slew and 8 capacitance pins on the extracted route (run 14: 2,189 and 5), 180 and 4 after repair, estimated; repair route at the session's end
+   * - 15
+     - closure_run15
+     - outline A: repair route resumed by hand (``298e91c``), hold stage, GDS, ``signoff run --record``
+     - -0.368
+     - -24.12
+     - +0.026 (ff, after the hold stage)
+     - --
+     - 0 (kit deck)
+     - SIGNOFF FAIL, 25 passed (failed clocks: port skew 0.679 ns on the register before ``scan_out[5]``; open slack, electrical); 1,101 slew and 6 capacitance pins at ss
+   * - 15
+     - closure_run15
+     - outline B: repair route resumed by hand (``40cd991``), hold stage, GDS, ``signoff run --record``
+     - -0.413
+     - -2.502
+     - +0.032 (ff)
+     - --
+     - 0 (kit deck)
+     - SIGNOFF FAIL, 26 passed (failed clocks only on its stale pending row; open slack, electrical); 702 slew and 3 capacitance pins at ss; clocks pass (port skew 0.388 ns, clock slew 148 ps)
+   * - 15
+     - closure_run15
+     - trial: global-route antenna repair without jumpers, outline A (section 6)
+     - -6.709 (after antenna repair)
+     - -28.191
+     - +0.159 (ss), -0.006 (ff)
+     - 0
+     - --
+     - ``net9813`` guide 1,725 um (3,878 with jumpers); one address net of ``u_state1`` 5.6 ns; not taken

@@ -9,14 +9,17 @@ block's soft symbols. It is built in sky130hd at 80 MHz, as one flat block
 with ten SRAM macros, implemented in two outlines (`pcc` and `pcc_narrow`)
 from one frozen scan-inserted netlist.
 
-![Outline A after detailed routing and fill: frame banks in two rows at the north-west, soft-symbol banks to the south, state banks in a column to the east, signal wires on met1 to met4](doc/images/final_a.png)
+![Outline A after detailed routing and fill: frame banks in two rows at the north-west, soft-symbol banks to the south, state banks in a column to the east, signal wires on met1 to met4](doc/images/run15_final_a.png)
 
-Outline A after detailed routing and fill (run 10, commit `7f33caa`), 3488 x 2190 um.
+Outline A after detailed routing, the repair stage and fill (run 15, flow
+scripts of `298e91c` for its repair route), 3487 x 2190 um.
 
 The picture is written by flow/finish.tcl and scaled to 720 pixels with
-ImageMagick; doc/images also holds outline B after routing
-(final_b.png, 3199 x 2190 um) and the placements of both outlines, and
-run 14's outline B after routing and fill (run14_final_b.png).
+ImageMagick; doc/images also holds run 15's outline B
+(run15_final_b.png, 3199 x 2190 um, with the strip east of the state
+banks kept free of logic), run 10's outlines after routing (final_a.png,
+final_b.png), the placements of both outlines, and run 14's outline B
+after routing and fill (run14_final_b.png).
 
 ## Status
 
@@ -138,44 +141,43 @@ short on met1 between `net6412` and the `vccd1` rail beside
 net, and a third spot round on it was still routing when the session had
 to end, so outline A of this freeze has no GDS and no sign-off.
 
-Run 15 (runs/closure_run15.rst) is the next `make -j2 THREADS=7 signoff`
-from a clean clone on an empty build folder, at commit `968864e`
-(synthesis and placement from its first start at `75488cb`, whose flow
-scripts up to placement are the same). Its changes: outline B's
-strip east of the state banks is soft-blocked (run 14, section 8); the
-clock tree stage shares a delay cell among early port registers only
-within 30 um (in run 14 one cell served two registers 380 um apart and
-made `frm_last_reg` the port-skew miss); and a stubborn spot of the
-repair route gets more room in its second round. A trial of that second
-round on run 14's outline A cleared the `vccd1` short in the database,
-which the router's marker file still named; the router's own checker
-(`drt::check_drc`) on the saved databases finds the short after the first
-round and not after the second, so the stage now treats and counts only
-the markers that the checker finds again (commit `b104682`, after the
-make's start). At the session's end run 15 had reached:
+Run 15 (runs/closure_run15.rst) is the latest whole run and the first
+at the new freeze to take both outlines to GDS and sign-off with the
+repair stage: `make -j2 THREADS=7 signoff` from a clean clone on an
+empty build folder (first start 07:22 at `75488cb`), restarted in the
+same build folder at `968864e` and `783681e` (content stamps kept every
+stage whose inputs had not changed). In its second session the repair
+route of outline A stopped on a call with a missing argument after a
+clean route (fixed in `298e91c`); both repair routes were then run by
+hand from their saved main routes, outline B's at `40cd991` after three
+fixes of the resumed stage (a router message on one pin, DRT-1231, in a
+new session), and the make's later steps (hold stage, fill, GDS,
+`signoff run --record` of each level, own checks, views) were run as
+its own commands, each as soon as the step before it was done. The
+record lists every start and every step run by hand (section 5); the
+sign-off ran in the clone at `40cd991`. Run time: from 07:22 until the
+end of the first session (the repair routes were running), and from
+12:53 to 17:24 in the second (views checked). So run 15 is one
+clean-checkout build, but not one uninterrupted `make signoff`.
 
-| outline | global route, after antenna repair | detailed route | repair stage |
-|---|---|---|---|
-| A | setup -1.989 ns, hold -0.435 ns (ss) / -0.503 ns (ff), overflow 0 | clean (22 iterations and four diode rounds) | extracted route -3.000 ns, hold -1.089 ns at ss (run 14: -2.737 and -0.129 ns), 2,557 slew pins (2,189); -0.464 ns and 180 slew pins after repair on estimated wires, before its hold repair; its repair route was running |
-| B | setup -0.640 ns (run 14: -2.276 ns), hold +0.057 / -0.008 ns, overflow 0 | clean (20 iterations and one diode round) | extracted route -1.253 ns (run 14: -2.959 ns), 1,920 slew pins (2,335); +0.028 ns and 186 slew pins after repair on estimated wires; its repair route was running |
+| level | verdict (run 15) | checks that fail |
+|---|---|---|
+| `pcc` (outline A) | SIGNOFF FAIL, 25 passed; failed clocks; open slack, electrical (15:48 to 16:27, 39 min) | slack: setup -0.368 ns at ss on 119 endpoints (tap update multiplier), hold met at every corner; electrical: 1,101 slew pins at ss (142 tt, 118 ff), 6 capacitance pins; clocks: 3 of 179 port registers over 0.5 ns from the mean at ss in func (`replica_q[12]_reg`, the register before `scan_out[5]`, 0.679 ns early); clock slew met |
+| `pcc_narrow` (outline B) | SIGNOFF FAIL, 26 passed; failed clocks (only its stale pending row, since every clock item passes); open slack, electrical (16:35 to 17:13, 38 min) | slack: setup -0.413 ns at ss on 8 endpoints (sequencer soft-symbol count), hold met at every corner; electrical: 702 slew pins at ss (116 tt, 73 ff), 3 capacitance pins |
 
-Outline A's hold miss at global route comes from a net of its clock
-tree that the global-route stage's antenna repair sent round the crowded
-mouth of the state banks' read channel (1,484 um of guide before that
-repair, 3,878 um after it, for about 430 um of half perimeter),
-which makes the capture clock of `u_sequencer.sb_st_seen[*]_reg` 1.69 ns
-late; the repair stage works on the routed clock, and the extracted
-route's hold miss of about 1 ns at every corner is of that size (its paths
-were not read). The run goes on from
-its content stamps in the same build folder; no stage after the repair
-stage and no sign-off of run 15 exists yet.
-
-The own checks passed on run 10's final netlists and databases: scan shift
-through all 8 chains of each outline, the X check, the pin comparison of
-the two outlines and the floorplan check of each outline
-(runs/closure_run10.rst section 5). On run 14's outline B the scan shift
-(8 of 8 chains), the X check and the floorplan check pass; the pin
-comparison needs outline A's final database and has not run.
+Against the best figures before it: outline A's setup -0.446 ns (run 12,
+earlier freeze) to -0.368 ns; outline B's -2.944 ns (run 14) to -0.413
+ns, with the strip east of the state banks soft-blocked; outline B's
+clocks check passes (port skew 0.875 to 0.388 ns, clock slew 600 to 148
+ps); outline B's slew misses at ss 1,031 to 702. DRC with the kit's deck
+(no marker), LVS, equivalence, structure, RTL comparison, gate-level
+simulation (24 of 24), antenna, routing, IR (0.068%), power, placement,
+mutants, coverage and bench pass on both outlines. The own checks
+(`make own-checks`) pass: scan shift through 8 of 8 chains of each
+outline, the X check, the pin comparison of the two outlines (154 pins,
+none moved) and the floorplan check of each outline. The hand-off views were written from run 15's final databases
+(`make views`, each corner's timing model in a session of its own) and
+their read-back check (`make check-views`) passed: 29 of 29 items.
 
 Closed:
 
@@ -185,73 +187,59 @@ Closed:
   runs 9 to 13 and release 1.0 come from the earlier freeze `ad6711a`
 - self-checking testbench: 16 bench items pass on the RTL (signoff bench),
   coverage 99.41% of lines and 99.14% of branches
-- gatesim passes on the synthesized netlist and on the final netlists of
-  both outlines of run 10 and of run 12's third start, and on the
-  synthesized and final netlists of run 14's outline B, from every start
-  the command uses
-- DRC with the kit's deck: no marker on either GDS of run 10 or of run
-  12's third start, nor on run 14's outline B (the npc.2 pairs of runs 7
-  and 8 are gone with `and2_0`)
+- gatesim passes on the synthesized and final netlists of both outlines
+  of run 15 (and of runs 10, 12 and 14 before), from every start the
+  command uses
+- DRC with the kit's deck: no marker on either GDS of run 15 (nor of run
+  10, run 12's third start and run 14's outline B)
 - equivalence, crossings, LVS (SRAMs as the kit's black boxes), routing,
-  grid, static IR drop (0.068% on each rail in run 10), power and
-  placement pass on both levels; antenna passes on outline B in run 10 and
-  on both outlines in run 12's third start; clocks pass on both outlines
-  in run 12's third start
+  grid, static IR drop (0.068% on each rail), power, placement and
+  antenna pass on both levels in run 15
+- hold at every corner on both outlines (run 15, with the hold stage)
+- clocks on outline B (run 15)
 - surviving mutants: 5 proved unable to reach a port, 108 proved unable to
   take effect, 93 proved at the filter level with a free product function,
   12 proved at the block level for the state-bank order; the assumptions
   each proof rests on are listed in runs/mutants.rst
+- own checks on run 15's final netlists and databases of both outlines
 - hand-off views (`make views`: GDS, LEF abstract, Liberty at ss/tt/ff,
   netlists with and without supply pins, SPEF at each extraction corner,
-  SDC of each mode, pin table) written from run 10's final databases, and
-  their read-back check (`make check-views`) passed on both outlines
-  (runs/views.rst, section 9); integration notes in doc/integration.rst
+  SDC of each mode, pin table) and their read-back check (`make
+  check-views`), from run 15's final databases of both outlines; integration notes in doc/integration.rst
 
-Open, each with its figure and cause in signoff/pending (the attempts on
-each are listed in runs/closure_run11.rst, section 5,
-runs/closure_run12.rst, sections 5 and 11, runs/closure_run13.rst,
-section 6, runs/closure_run14.rst, sections 7 and 8, and
-runs/closure_run15.rst, sections 1 and 2). The rows of
-outline B give run 14's figures at the new freeze; those of outline A
-give run 12's at the earlier freeze, since outline A of run 14 has no
-sign-off; run 10's are in the table below:
+Open, each with its figure and cause in signoff/pending, which lists
+exactly what run 15 failed (the attempts on each are in
+runs/closure_run11.rst, section 5, runs/closure_run12.rst, sections 5
+and 11, and runs/closure_run15.rst, section 8, with the trials of
+sections 6 and 9):
 
-- slack: outline B (run 14) setup -2.944 ns on 20 endpoints, all in the
-  smoother's gain multiplier, hold met at every corner; at the earlier
-  freeze it reached -0.508 ns (run 13's second repair round). Outline A
-  (run 12, earlier freeze) setup -0.446 ns on 9 endpoints, the Kalman
-  filter's state write data, which the new freeze shortens by about
-  4 ns of logic; hold met at every corner after the hold stage. Run 10:
-  A -0.875 ns, B -0.603 ns, hold -0.007 to -0.071 ns
-- electrical: outline B (run 14) 1,031 pins over the 0.5 ns slew limit at
-  ss (106 at tt, 62 at ff) and 3 over a capacitance limit, from the same
-  detoured nets (547 at ss and none over capacitance in run 13 at the
-  earlier freeze); outline A (run 12) 830 slew pins at ss, 51 at tt, 2 at
-  ff: long nets driven by strong repair buffers and routed 1.0 to 3.4
-  times their half perimeter. Run 10: 1,689 and 1,921 at ss
-- clocks: outline B (run 14) 2 port registers over 0.5 ns from the mean
-  arrival and 600 ps of clock slew on 7 register pins at tt, both behind
-  clock-slew buffers of the repair stage (the check passed on both
-  outlines in run 12's third start and on outline B in run 13). Release
-  1.0 (run 10, no repair stage) failed it on both outlines and the
-  antenna check on outline A
-- outline A at the new freeze: no GDS, no sign-off. Run 14's repair
-  route ended on one marker (`net6412` on the `vccd1` rail) that a trial
-  shows cleared in the database by the second spot round while the
-  router's marker file still named it; run 15 has not reached that stage
-- no whole `make signoff` with the repair stage has reached a sign-off
-  of both levels: run 13 was stopped in outline A's diode round, and run
-  14 took only outline B to its sign-off (SIGNOFF FAIL); run 15 had
-  reached the repair route of both outlines at this session's end; the own checks have run on run 14's
-  outline B alone (the pin comparison needs both outlines) and the
-  hand-off views have not been written from a repaired layout
-- the global-route stage's antenna repair can send clock nets of the
-  tree round crowded areas (outline A of run 15: `net9813` from 1,484 to
-  3,878 um of guide, and two root nets); keeping their earlier guides
-  would change that stage for both outlines and waits for run 15's end
-- outline B's new floorplan (the strip east of the state banks) has been
-  taken through detailed route and the repair stage's estimate in run
-  15; its repair route, GDS and sign-off have not been reached
+- slack, setup: outline A -0.368 ns (a 35-cell path through the tap
+  update's step fan-out and multiplier rows, 11.74 ns of data path);
+  outline B -0.413 ns (a 31-cell path of the sequencer, whose launch
+  register, a port register, the repair stage's port-register step
+  delayed by 0.57 ns without looking at that path's slack). Hold is met
+- electrical: slew over 0.5 ns on 1,101 pins (A) and 702 (B) at ss;
+  capacitance over on 6 and 3 pins. The worst of each outline is one
+  long net: on A the Kalman filter's state address `fw_st_addr[1]`,
+  3,655 um of wire from the repair route for 207 um of half perimeter;
+  on B a tap register's net in the subtractor's echo filter, 468 fF for
+  354 um of half perimeter (its route not read). Read-data pins of
+  `u_state0` carry 80 to 97 fF against 27.56 fF; not read
+- clocks, outline A: the scan chains' end registers were left out of the
+  port-register step; commit `16864e3` counts them (trials at the clock
+  tree and the repair stage on run 15's outline A, not yet through a
+  sign-off)
+- the global-route stage's antenna repair sends clock nets of the tree
+  round crowded areas with its jumpers (outline A: `net9813` from 1,484
+  to 3,878 um of guide, hold -0.435 ns at global route, which the repair
+  and hold stages then mend); without jumpers (a trial) the clock nets
+  stay but one long data net reads 5.6 ns; keeping the clock nets'
+  earlier guides is the next attempt
+- the repair route resumed in a new session meets DRT-1231 on a pin that
+  its first session routed (outline B, run 15); the stage's retry clears
+  it, why the new session finds no access point was not read
+- no uninterrupted `make signoff` has signed off both levels; run 15 was
+  finished by hand with the make's commands (above)
 - the Liberty models carry none of the SDC's 5% derates, so they read 0.16
   to 0.46 ns optimistic against flat timing on run 10 (runs/views.rst,
   section 9)
@@ -262,34 +250,35 @@ sign-off; run 10's are in the table below:
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`3aba905` with an empty HOME and 4 threads, beside run 15's repair stages:
-4 passed, 0 failed in 1,395 s (sign-off function checks 552 s, flow to
-global placement 636 s, early sign-off 147 s and 60 s). The commits after
-it change only records and the README. Before that, it passed on
-`9cdf0de` in 1,312 s and on `4463123` (the floorplan change) in 1,340 s.
+`400ffb7` with an empty HOME and 4 threads, beside run 15's repair
+routes and sign-off: 4 passed, 0 failed (sign-off function checks 439 s,
+flow to global placement 421 s, early sign-off 109 s and 43 s). The
+commits after it change the repair route's resumed start, the clock
+tree and repair stages' port-register list, records and the README.
 
 ## Targets and results
 
-Each target from the requirements against the figure measured on run 10
-(commit `7f33caa`, runs/closure_run10.rst, release 1.0), unless another
-run is named. The repair stage's figures on run 10's routes (run 12) are
-under Status above.
+Each target from the requirements against the figure measured on run 15
+(runs/closure_run15.rst, section 7; runs/signoff.csv), unless another
+run is named.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | A: -0.875 ns; B: -0.603 ns | run 10 |
-| hold, every corner | >= 0 | A: -0.015 (ss), -0.023 (tt), -0.007 ns (ff); B: -0.046 (ss), -0.071 (tt), -0.067 ns (ff) | run 10 |
+| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | A: -0.368 ns; B: -0.413 ns (missed) | run 15 |
+| hold, every corner | >= 0 | A: +0.077 (ss), +0.047 (tt), +0.026 ns (ff); B: +0.131, +0.071, +0.032 ns | run 15 |
 | sustained throughput | <= 8.0 cycles per sample | 8.000 | bench `workload` |
-| starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% | run 10 |
-| die area, outline A / B | 7,560,000 to 7,715,000 / 6,935,000 to 7,075,000 um2 | 7,636,712 / 7,005,187 um2 | run 10 |
-| outline aspect, long side south | near 1.6:1 | 3488 x 2190 um (1.59) | run 10 |
-| pins: south, west, north unchanged in outline B | no pin moved | 154 pins in each, none moved, east order kept | run 10 |
-| scan chains | 8, chain 7 on `ring_clk` | 7 x 1490 + 55, all shift on both final netlists | run 10 |
-| static IR drop per rail | <= 3% | A and B: pass (signoff ir) | run 10 |
-| DRC, kit deck | no marker | B: none; A: none | run 10 |
-| power at the workload's activity | reported | B: 162.35 mW; A: 162.32 mW (signoff power, 4 mW per macro) | run 10 |
-| signals on met1 to met4 | met5 kept free | signoff routing passes | run 10 |
-| cells | 83,000 planned | 83,063 synthesized | run 10 |
+| starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% | floorplan, run 15 |
+| die area, outline A / B | 7,560,000 to 7,715,000 / 6,935,000 to 7,075,000 um2 | 7,635,704 / 7,004,180 um2 | run 15 |
+| outline aspect, long side south | near 1.6:1 | 3487 x 2190 um (1.59) | run 15 |
+| pins: south, west, north unchanged in outline B | no pin moved | 154 pins in each, none moved, east order kept | run 15 (own checks) |
+| scan chains | 8, chain 7 on `ring_clk` | 5 x 1492 + 2 x 1493 + 55, all shift on both final netlists | run 15 (own checks) |
+| static IR drop per rail | <= 3% | A and B: 0.068% (signoff ir) | run 15 |
+| DRC, kit deck | no marker | A: none; B: none | run 15 |
+| slew, capacitance | within the SDC's and Liberty's limits | A: 1,101 slew and 6 capacitance pins over at ss; B: 702 and 3 (missed) | run 15 |
+| clock checks (port skew 0.5 ns, clock slew 150 ps) | met | A: port skew 0.679 ns (missed), clock slew 129 ps; B: 0.388 ns, 148 ps | run 15 |
+| power at the workload's activity | reported | A: 164.11 mW; B: 163.54 mW (signoff power, 4 mW per macro) | run 15 |
+| signals on met1 to met4 | met5 kept free | signoff routing passes | run 15 |
+| cells | 83,000 planned | 82,798 synthesized | run 14 freeze |
 
 ## Layout of the repository
 
