@@ -250,11 +250,11 @@ sections 6 and 9):
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`400ffb7` with an empty HOME and 4 threads, beside run 15's repair
-routes and sign-off: 4 passed, 0 failed (sign-off function checks 439 s,
-flow to global placement 421 s, early sign-off 109 s and 43 s). The
-commits after it change the repair route's resumed start, the clock
-tree and repair stages' port-register list, records and the README.
+`ed1fa15` with an empty HOME and 4 threads: 4 passed, 0 failed (sign-off
+function checks 206 s, flow to global placement 308 s, early sign-off
+89 s and 33 s; 636 s of steps). It passed on `400ffb7` beside run 15's
+repair routes and sign-off in 1,012 s of steps. The commits after
+`ed1fa15` change only the README.
 
 ## Targets and results
 
