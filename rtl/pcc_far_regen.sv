@@ -118,7 +118,6 @@ module pcc_far_regen
   logic        accepting;
   logic        take;
   logic [9:0]  taken;
-  logic [8:0]  sym_limit;
   logic [15:0] freq_used;
   logic [LAUNCH:1] launch;
   logic        trigger;
@@ -162,7 +161,6 @@ module pcc_far_regen
 
   always_ff @(posedge clk) begin
     if (start) begin
-      sym_limit <= sym_count;
       freq_used <= far_freq;
     end
   end
@@ -206,7 +204,9 @@ module pcc_far_regen
   // Symbols 0 to 4 are read after the pass start, then symbol k+5 on each
   // even sample 2k (5 cycles after its strobe). A symbol at or beyond
   // sym_count reads as zero with zero reliability, and so does the
-  // reliability of symbol 0.
+  // reliability of symbol 0. The sequencer holds sym_count above every
+  // symbol that a sample of the pass fetches, from the sample's issue on,
+  // until the soft wait ends, and constant after that.
   logic [2:0] prime;
   logic [4:1] even_take;
   logic [8:0] fetch_index;
@@ -219,7 +219,7 @@ module pcc_far_regen
   assign prefetch = start | (prime != '0);
   assign fetch_go = prefetch | even_take[4];
   assign fetch_now = start ? '0 : fetch_index;
-  assign fetch_live = fetch_now < (start ? sym_count : sym_limit);
+  assign fetch_live = fetch_now < sym_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

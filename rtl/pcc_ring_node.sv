@@ -187,6 +187,8 @@ module pcc_ring_node
 
   // A core reset clears the handshake asynchronously, so the completion is
   // first registered on its own and the data byte is loaded a cycle later.
+  // While the core reset lasts, read_valid is held clear: nothing has been
+  // read since it.
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       read_done  <= 1'b0;
@@ -197,7 +199,9 @@ module pcc_ring_node
       if (read_done) begin
         read_data <= bus_rdata;
       end
-      if (read_done) begin
+      if (!core_ready) begin
+        read_valid <= 1'b0;
+      end else if (read_done) begin
         read_valid <= 1'b1;
       end else if (fetch || (claim && !frame_op[0])) begin
         read_valid <= 1'b0;

@@ -214,6 +214,15 @@ module pcc_sequencer
   logic        deadline_hit;
   logic        limit_hit;
   logic        soft_wait_over;
+  logic        launch_symbols;
+  logic        launch_end;
+  logic        sweep_wait;
+  logic        sweep_full;
+  logic        sweep_end;
+  logic        sweep_late;
+  logic [9:0]  sweep_need;
+  logic        sweep_symbol;
+  logic        sweep_held;
 
   // soft writer
   logic        soft_accepting;
@@ -426,9 +435,19 @@ module pcc_sequencer
   assign fw_state_free = (fw_sub_diff[2:1] == 2'd0)
                        | (sb_progress_ok & ({1'b0, sb_st_seen} >= {2'b0, fw_read_addr[8:1]} + 10'd3));
 
+  // A second pass whose soft wait goes on trails the soft-symbol writer:
+  // sample n is issued once symbol (n>>1)+5, the one that the regenerator
+  // fetches for it, has been counted, which is at least 8 cycles before that
+  // fetch. Counts only rise while the wait goes on.
+  assign sweep_need   = {2'b0, fw_read_addr[8:1]} + 10'd5;
+  assign sweep_symbol = {1'b0, soft_count[fw_soft_bank]} > sweep_need;
+  assign sweep_held   = fw_running & fw_cur_second & sweep_wait & (fw_gap == 2'd0) & ~fw_in_history
+                      & fw_sample_written & fw_state_free & ~sweep_symbol;
+
   // one request per 4 cycles
   assign fw_issue      = fw_running & (fw_gap == 2'd0)
-                       & (fw_in_history | (fw_sample_written & fw_state_free));
+                       & (fw_in_history | (fw_sample_written & fw_state_free
+                                           & (~(fw_cur_second & sweep_wait) | sweep_symbol)));
   assign fw_last_issue = fw_issue & ~fw_in_history & (fw_read_addr == 9'd511);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -480,12 +499,16 @@ module pcc_sequencer
   assign p2_p1_diff = p1_end_count - p2_tag;
   assign p2_p1_done = (p2_p1_diff == 2'd1) | (p2_p1_diff == 2'd2);
 
-  // soft wait
+  // Soft wait of the next second pass (block p2_tag). It needs symbols 0 to
+  // 5 to start, which the regenerator reads first. The wait ends with all
+  // 256 symbols, a closed reception or the deadline; the writer at or beyond
+  // WAIT_LIMIT ends it only where it holds the pass for a symbol.
   assign soft_full      = soft_count[p2_tag[0]] == 9'd256;
   assign soft_shut      = soft_closed[p2_tag[0]];
   assign deadline_hit   = deadline_armed[p2_tag[0]] & deadline_zero[p2_tag[0]];
   assign limit_hit      = write_index >= {1'b0, wait_limit};
-  assign soft_wait_over = soft_full | soft_shut | deadline_hit | limit_hit;
+  assign soft_wait_over = soft_full | soft_shut | deadline_hit;
+  assign launch_symbols = soft_count[p2_tag[0]] >= 9'd6;
 
   // The engine counts as free once the last request of its pass is issued,
   // so pass_start can arrive while it still drains that pass. The decision
@@ -495,9 +518,19 @@ module pcc_sequencer
   // plus 3) and the first request of the new pass can share its cycle, so
   // requests stay 4 cycles apart across passes.
   assign fw_launch    = ~fw_running & (fw_gap[1] == 1'b0)
-                      & (~next_second | (p2_p1_done & soft_wait_over));
+                      & (~next_second | (p2_p1_done & (launch_symbols | soft_wait_over | limit_hit)));
   assign fw_launch_p1 = fw_launch & ~next_second;
   assign fw_launch_p2 = fw_launch & next_second;
+
+  // The wait ends at the launch by its events, or by WAIT_LIMIT with the
+  // launch held for symbols 0 to 5; otherwise it goes on during the sweep
+  // (block fw_cur_tag in soft bank fw_soft_bank) and ends there.
+  assign launch_end = fw_launch_p2 & (soft_wait_over | ~launch_symbols);
+  assign sweep_full = soft_count[fw_soft_bank] == 9'd256;
+  assign sweep_end  = sweep_wait
+                    & (sweep_full | soft_closed[fw_soft_bank]
+                       | (deadline_armed[fw_soft_bank] & deadline_zero[fw_soft_bank])
+                       | (sweep_held & limit_hit));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -520,6 +553,8 @@ module pcc_sequencer
       epoch            <= 1'b0;
       fw_start_stage   <= 1'b0;
       fw_start_late    <= 1'b0;
+      sweep_wait       <= 1'b0;
+      sweep_late       <= 1'b0;
       fw_sym_count     <= 9'd0;
       fw_soft_bank     <= 1'b0;
       commit_apply     <= 1'b0;
@@ -551,7 +586,17 @@ module pcc_sequencer
         fw_in_history   <= FORWARD_HISTORY;
         fw_read_addr    <= READ_FIRST;
         fw_cur_second   <= next_second;
-        fw_start_late   <= next_second & ~soft_full;
+        fw_start_late   <= launch_end & ~soft_full;
+      end
+
+      // The regenerator reads symbols below fw_sym_count: the live count
+      // while the wait goes on, the count at its end after that.
+      sweep_late <= sweep_end & ~sweep_full;
+      if (sweep_end) begin
+        sweep_wait <= 1'b0;
+      end
+      if (sweep_wait) begin
+        fw_sym_count <= soft_count[fw_soft_bank];
       end
 
       if (fw_launch_p1) begin
@@ -570,6 +615,7 @@ module pcc_sequencer
         fw_cur_hist_zero <= p2_first;
         fw_sym_count     <= soft_count[p2_tag[0]];
         fw_soft_bank     <= p2_tag[0];
+        sweep_wait       <= ~launch_end;
         p2_bank          <= next_bank(p2_bank);
         p2_tag           <= p2_tag + 2'd1;
         p2_first         <= 1'b0;
@@ -620,7 +666,7 @@ module pcc_sequencer
       fw_pass_start <= fw_start_stage;
       frm_p1_start  <= fw_start_stage & ~fw_cur_second;
       frm_p2_start  <= fw_start_stage & fw_cur_second;
-      sts_late      <= fw_start_stage & fw_start_late;
+      sts_late      <= (fw_start_stage & fw_start_late) | sweep_late;
       if (fw_start_stage) begin
         fw_pass_second <= fw_cur_second;
       end
@@ -699,7 +745,7 @@ module pcc_sequencer
             deadline_timer[i] <= deadline_timer[i] - 17'd1;
             deadline_zero[i]  <= deadline_timer[i] == 17'd1;
           end
-          if (fw_launch_p2 && p2_tag[0] == i[0]) begin
+          if ((launch_end && p2_tag[0] == i[0]) || (sweep_end && fw_soft_bank == i[0])) begin
             deadline_armed[i] <= 1'b0;
           end
         end
@@ -744,9 +790,10 @@ module pcc_sequencer
   assign soft_close = soft_take & soft_flag & soft_accepting
                     & ~(soft_open & (soft_word[1:0] == soft_block_tag));
 
-  // Symbols of a block whose P2 starts in this cycle are already discarded.
+  // Symbols of a block whose wait ends in this cycle are already discarded.
   assign soft_store = soft_take & ~soft_flag & soft_accepting
-                    & ~(fw_launch_p2 & (p2_tag == soft_block_tag))
+                    & ~(launch_end & (p2_tag == soft_block_tag))
+                    & ~(sweep_end & (fw_cur_tag == soft_block_tag))
                     & (soft_block_count != 9'd256);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -769,10 +816,18 @@ module pcc_sequencer
         soft_closed[soft_block_tag[0]] <= 1'b1;
       end
 
-      if (fw_launch_p2) begin
+      // the bank is cleared for its next block once the wait has ended
+      if (launch_end) begin
         soft_count[p2_tag[0]]  <= 9'd0;
         soft_closed[p2_tag[0]] <= 1'b0;
         if (soft_block_tag == p2_tag) begin
+          soft_accepting <= 1'b0;
+        end
+      end
+      if (sweep_end) begin
+        soft_count[fw_soft_bank]  <= 9'd0;
+        soft_closed[fw_soft_bank] <= 1'b0;
+        if (soft_block_tag == fw_cur_tag) begin
           soft_accepting <= 1'b0;
         end
       end
