@@ -118,8 +118,9 @@ none), and the test or run that covers it. Bench runs are named by their
        margin; the forward engine has no idle cycle, so the delay accumulates
        and ``comp_ready`` falls after about 12 blocks.
      - serious
-     - The wait also ends when the frame writer is ``WAIT_LIMIT`` samples into
-       the block it is writing, which bounds the lag.
+     - The wait also ends where the second pass is held for a symbol while
+       the frame writer is ``WAIT_LIMIT`` samples or more into the block it is
+       writing, which bounds the lag.
      - bench ``silent`` (20 blocks, every pair accepted within 2 cycles)
    * - R14
      - Independent composite and reference handshakes: a core reset between

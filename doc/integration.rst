@@ -219,8 +219,8 @@ While ``rst_n`` alone is low the ring node keeps forwarding frames, and while
 ``ring_rst_n`` alone is low the datapath keeps running (interface
 specification, section 7). Inside the block the path from each reset pin is
 bounded to 12.5 ns with clock latency ignored, and removal at the pin is not
-checked, because the synchronizers take the release. The specification does
-not state whether both clocks must run while a reset is held.
+checked, because the synchronizers take the release. Either clock may stop
+while the other runs (interface specification, section 7).
 
 5 Port timing
 =============

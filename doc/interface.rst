@@ -219,28 +219,35 @@ The rules for accepting soft symbols are these.
 #. After the core reset, symbols are discarded until one with the first flag.
    Those discards do not pulse ``sts_drop``.
 #. A flagged symbol opens block j's soft block only if its tag equals
-   j mod 4 for a block j whose first-pass output has started and whose second
-   pass has not started. Otherwise that symbol and those following it, up to
-   the next flagged symbol, are discarded, and ``sts_drop`` pulses once.
-#. Symbols of an open block are stored in order. Symbols after the 256th, and
-   symbols arriving after the block's second pass has started, are discarded.
+   j mod 4 for a block j whose first-pass output has started (its first
+   sample transferred at an earlier ``clk`` edge than the flag) and whose
+   second pass has not started. Otherwise that symbol and those following it,
+   up to the next flagged symbol, are discarded, and ``sts_drop`` pulses once,
+   raised by the edge after the one that transfers the refused flag.
+#. Symbols of an open block are stored in order. Symbols after the 256th are
+   discarded, and so are symbols transferred after the block's soft-symbol
+   wait has ended (section 4). Where the wait ends with symbols missing, these
+   are the symbols transferred at the edge that raises ``sts_late``, at either
+   of the two edges before it, or later.
 #. A flagged symbol for another block closes the open block. Symbols that
-   were not received are missing.
+   were not received are missing. A flagged symbol for the open block
+   restarts it from symbol 0.
 #. ``soft_ready`` is high whenever the core is out of reset and
    ``CTRL.RUN`` is set. Discarded symbols are accepted and dropped.
 
-Missing symbols are regenerated as zero and carry zero reliability. A second
-pass that starts with any symbol missing pulses ``sts_late`` and counts in
-``LATE_COUNT``.
+Symbols that have not been received when the wait ends are missing. They are
+regenerated as zero and carry zero reliability. A wait that ends with any
+symbol missing pulses ``sts_late`` and counts in ``LATE_COUNT``.
 
-The decoder's budget is counted from the transfer of the last sample of the
-block's first-pass burst to the last soft symbol of the block. At full output
-rate the second pass is due 4096 cycles after the first-pass forward sweep
-ended, and the backward sweep and subtraction of the first pass take about
-2100 of those cycles, so the budget is 1990 cycles. A later decoder delays the
-second pass, and because the forward engine has no idle cycle that delay is
-not recovered. The wait ends at the latest by the rules of section 4, after
-which the missing symbols are treated as above.
+The decoder's budget is half a block period, 2048 cycles, counted from the
+transfer of the last sample of the block's first-pass burst to the transfer of
+the block's last soft symbol. A decoder within it never holds the second pass,
+at the nominal rate or at peak input. The second pass can start before the
+last symbols arrive, because its forward sweep reads symbol j about 8(j-5)
+cycles after the pass starts (section 4). A later decoder holds the second
+pass at the first symbol that it lacks, and because the forward engine has no
+idle cycle that delay is not recovered. The wait ends at the latest by the
+rules of section 4.
 
 3.4 Cancelled samples
 ---------------------
@@ -264,26 +271,34 @@ and once every frame bank is held, the input streams are held too
 
 The forward engine runs passes back to back in the order of section 3.4, at
 one sample every 4 cycles (2048 cycles a pass). A first pass trails the frame
-writer of its block. The second pass of block k starts once the forward
-engine is free, the last sample of P1(k) has been transferred at the
-``canc_*`` port, and the wait for block k's soft symbols has ended. (A
-subtraction that has finished is not enough: while ``canc_ready`` stalls,
-P1(k)'s last samples are still buffered, and P2(k) must not overtake them.) That wait ends at the first of the following
-events.
+writer of its block, and a second pass trails the soft-symbol writer of its
+block while the block's soft-symbol wait goes on.
+
+The second pass of block k starts once the forward engine is free, the last
+sample of P1(k) has been transferred at the ``canc_*`` port, and symbols 0 to
+5 of block k have been received or the wait has ended. (A subtraction that
+has finished is not enough: while ``canc_ready`` stalls, P1(k)'s last samples
+are still buffered, and P2(k) must not overtake them.) While the wait goes
+on, the pass reads sample n only once symbol n/2+5 (rounded down) has been
+received. Where its start or a sample waits in this way, the pass is held
+for a symbol. The wait ends at the first of the following events.
 
 #. All 256 symbols of block k have been received.
 #. The deadline plus ``SOFT_MARGIN`` cycles has passed. The deadline is 2048
-   cycles after the last first-pass sample of block k was transferred.
-#. The frame writer is at or beyond ``WAIT_LIMIT`` samples into the block it
-   is writing, which ends the wait at once if that already holds when the
-   wait begins. The wait begins when the forward engine is free for the second
-   pass and the last sample of P1(k) has been transferred.
+   cycles after the last first-pass sample of block k was transferred, and
+   the margin is the ``SOFT_MARGIN`` in force when that sample is transferred.
+#. The pass is held for a symbol while the frame writer is at or beyond
+   ``WAIT_LIMIT`` samples into the block it is writing. A writer that has
+   finished a block and waits for a frame bank is at sample 0 of the next
+   block.
 #. A flagged symbol for another block has closed block k's reception.
 
-The third condition bounds the time lost to a late or silent decoder, so a
-decoder that never answers costs no throughput: the input never stalls.
+The third condition bounds the time lost to a late or silent decoder. A
+decoder within its budget never holds the pass, so the condition never ends
+its wait, even at peak input where the writer is far into the next block.
 
-The second pass starts within 8 cycles of the end of the wait.
+The second pass starts within 8 cycles of the time that its start conditions
+hold. Once the wait has ended, the pass runs at one sample every 4 cycles.
 
 After the forward sweep, the backward smoothing sweep (1024 cycles) and the
 subtraction (1024 cycles at full output rate) of the pass follow. The
@@ -348,12 +363,15 @@ A write or read is taken (``ack`` = 1) when no earlier access is in flight and
 the core is out of reset. Otherwise it is dropped, with ``busy`` = 1 or
 ``core_reset`` = 1. ``ack`` is 0 in the status of a status or fetch frame, and
 ``rd_valid`` is 1 only in a fetch that returns data. ``busy`` and
-``core_reset`` are sampled when byte 1 passes. A taken access stays in flight for at
-least 3 and at most 8 ``ring_clk`` cycles. A fetch always puts the node's
-read register in byte 2; ``rd_valid`` = 1 says that it holds a read completed
-since the last fetch, and a fetch before the read has completed returns
-``rd_valid`` = 0 with the register's older content. A frame cut
-short by a new ``ring_in_sof`` before its byte 2 is dropped.
+``core_reset`` are sampled when byte 1 passes. A taken access stays in flight
+for at least 3 and at most 8 ``ring_clk`` cycles, counted from the edge that
+takes its byte 2. A fetch always puts the node's read register in byte 2;
+``rd_valid`` = 1 says that it holds a read completed since the last fetch and
+since the last core reset, and a fetch before the read has completed returns
+``rd_valid`` = 0 with the register's older content. A dropped read leaves
+``rd_valid`` and the read register as they were. A frame cut short by a new
+``ring_in_sof`` before its byte 2 is dropped. One cut after its byte 2 is
+carried out without its status byte.
 
 5.2 Requests that meet
 ----------------------
@@ -414,13 +432,15 @@ read 0 and ignore writes.
      - RW
      - 0x01
      - bit 0 RUN, bit 1 FREEZE (no tap refinement, latched at each
-       second-pass start)
+       second-pass start). RUN = 0 holds ``comp_ready``, ``ref_ready`` and
+       ``soft_ready`` low, without ``sts_stall``; passes that need no new
+       input still run, and block numbering goes on.
    * - 0x02
      - STATUS
      - RO
      - 0x00
      - bit 0 LATE, bit 1 DROP, bit 2 STALL (sticky); bit 3 COMMIT_PENDING,
-       bit 4 RUNNING (live)
+       bit 4 RUNNING (live, equal to ``sts_active``)
    * - 0x03
      - COMMIT
      - WO
@@ -476,12 +496,13 @@ read 0 and ignore writes.
      - WAIT_LIMIT
      - shadow
      - 32
-     - samples into the next block before a soft-symbol wait ends
+     - samples into the block being written beyond which a second pass held
+       for a soft symbol ends its wait
    * - 0x13
      - LATE_COUNT
      - RO
      - 0
-     - second passes started with missing symbols (saturating)
+     - soft-symbol waits ended with missing symbols (saturating)
    * - 0x14
      - DROP_COUNT
      - RO
@@ -491,7 +512,7 @@ read 0 and ignore writes.
      - BLOCK_COUNT
      - RO
      - 0
-     - second-pass bursts completed, modulo 256
+     - second-pass bursts whose sample 511 has been transferred, modulo 256
    * - 0x16, 0x17
      - FREQ
      - RO
@@ -539,6 +560,9 @@ through its two-stage synchronizer. ``ring_out`` and ``ring_out_sof`` stay low,
 and arriving bytes are lost, until the third rising edge of ``ring_clk`` after
 ``ring_rst_n`` rises; from that edge on, bytes are passed on and decoded, so
 the first frame's byte 0 may arrive on that edge or later.
+
+Either clock may stop, or start late, while the other runs, with or without a
+reset held. The domain without its clock keeps its state and resumes with it.
 
 8 Port budgets
 ==============

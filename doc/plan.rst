@@ -287,8 +287,10 @@ The start conditions of each engine are given below.
      - the engine is free; each sample is read only after the frame writer
        has written it
    * - forward, P2(k)
-     - the engine is free, the subtraction of P1(k) has finished, and the
-       soft-symbol wait has ended (interface specification, section 4)
+     - the engine is free, the P1(k) output has ended, and symbols 0 to 5
+       have been received or the soft-symbol wait has ended; while the wait
+       goes on, sample n waits for symbol n/2+5 (interface specification,
+       section 4)
    * - smoother of pass m
      - the forward sweep of pass m has written its last state, and the
        subtraction of pass m-2 (same state bank) has finished
