@@ -506,7 +506,6 @@ module pcc_sequencer
   assign soft_full      = soft_count[p2_tag[0]] == 9'd256;
   assign soft_shut      = soft_closed[p2_tag[0]];
   assign deadline_hit   = deadline_armed[p2_tag[0]] & deadline_zero[p2_tag[0]];
-  assign limit_hit      = write_index >= {1'b0, wait_limit};
   assign soft_wait_over = soft_full | soft_shut | deadline_hit;
   assign launch_symbols = soft_count[p2_tag[0]] >= 9'd6;
 
@@ -720,8 +719,19 @@ module pcc_sequencer
   end
 
   // --------------------------------------------------------------------------
-  // Soft deadline
+  // Soft deadline and wait limit
   // --------------------------------------------------------------------------
+
+  // The writer's position is compared a cycle ahead, to keep the compare off
+  // the launch and soft-count paths; the writer moves one sample per 2
+  // cycles at most.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_hit <= 1'b0;
+    end else begin
+      limit_hit <= write_index >= {1'b0, wait_limit};
+    end
+  end
 
   // The timer is loaded one cycle after the last P1 transfer, so 2046 plus the
   // margin makes it expire exactly 2048 + SOFT_MARGIN cycles after it. Its
