@@ -91,6 +91,12 @@ proc eco_rise_latency {pin} {
 }
 
 # Delay cells by the lateness they add at the slow corner
+set eco_delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.30
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.55
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.80
+}
+
 proc eco_delay_cell {early_ns} {
   if {$early_ns >= 0.75} {
     return sky130_fd_sc_hd__clkdlybuf4s50_2
@@ -98,6 +104,23 @@ proc eco_delay_cell {early_ns} {
     return sky130_fd_sc_hd__clkdlybuf4s25_2
   }
   return sky130_fd_sc_hd__clkdlybuf4s15_2
+}
+
+# Worst setup slack in ns of the paths launched by the given registers
+proc eco_launch_slack {insts} {
+  set worst ""
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
 }
 
 # A clock buffer of the given master at the mean location of the given
@@ -211,16 +234,25 @@ dict for {net_name members} $early_groups {
   }
 }
 
+# A delay cell also delays every path that its registers launch. In run
+# 15's outline B a 0.57 ns cell on u_sequencer.write_index[7]_reg left
+# setup 0.413 ns short at sign-off. Where the launched paths have less slack
+# than the cell's delay and 0.1 ns, the smallest cell that brings the
+# registers within sign-off's 0.5 ns (less 0.05) is taken, and none where
+# they are within it already.
+set skew_limit_ns 0.45
 set index 0
 foreach {net_name chunks} $split_groups {
   foreach members $chunks {
     set pins {}
+    set insts {}
     set sum 0.0
     set x 0.0
     set y 0.0
     foreach member $members {
       lassign $member iterm offset
       set inst [$iterm getInst]
+      lappend insts $inst
       lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       set sum [expr {$sum + $offset}]
       lassign [$inst getLocation] ix iy
@@ -230,6 +262,21 @@ foreach {net_name chunks} $split_groups {
     set n [llength $members]
     set early [expr {-$sum / $n}]
     set cell [eco_delay_cell $early]
+    set slack [eco_launch_slack $insts]
+    if {$slack ne "" && $slack < [dict get $eco_delay_cells $cell] + 0.1} {
+      if {$early <= $skew_limit_ns} {
+        note [format "    %s: %d port registers %.3f ns early, launch slack %.3f ns, no delay cell" \
+          $net_name $n $early $slack]
+        continue
+      }
+      foreach {smaller delay} $eco_delay_cells {
+        if {$early - $delay <= $skew_limit_ns} {
+          set cell $smaller
+          break
+        }
+      }
+      note [format "    %s: launch slack %.3f ns, %s taken" $net_name $slack $cell]
+    }
     insert_buffer -net $net_name -load_pins $pins -buffer_cell $cell \
       -location [list [expr {$x / $n}] [expr {$y / $n}]] \
       -buffer_name eco_port_delay_$index -net_name eco_port_clock_$index
