@@ -18,6 +18,7 @@ module pcc_tb;
   localparam int MAX_EXP     = 2 * MAX_BLOCKS * (BLOCK + 1);
   localparam int MAX_BURSTS  = 2 * MAX_BLOCKS;
   localparam int QUEUE       = 64;
+  localparam int NEVER       = 1 << 30;
 
   localparam logic [5:0] NODE = 6'h2A;
 
@@ -282,6 +283,7 @@ module pcc_tb;
   int dec_hold_blk = -1;     // block held back while dec_hold is set
   int dec_slow_blk = -1;     // block answered dec_slow cycles later than the others
   int dec_slow     = 0;
+  int dec_budget   = -1;     // cycles from the last P1 sample to the last symbol, -1 to use dec_delay
   int dec_skip_blk = -1;     // block never answered
   bit dec_hold     = 0;
   bit dec_keep     = 0;      // the decoder keeps its queue over a core reset
@@ -293,6 +295,8 @@ module pcc_tb;
   bit exp_mask [0:MAX_BURSTS-1];
 
   bit chk_accept   = 0;      // every pair accepted in the cycle after its valids rise
+  int held_pairs   = 0;      // pairs not accepted in the cycle after their valids rise
+  int longest_hold = 0;
   bit chk_events   = 1;      // sts_late and sts_drop matched to their causes
   bit no_stall     = 0;
   bit act_chk      = 1;
@@ -340,11 +344,12 @@ module pcc_tb;
   int  p1_first  [0:MAX_BLOCKS-1];
   int  p1_last   [0:MAX_BLOCKS-1];
   int  flag_xfer [0:MAX_BLOCKS-1];
-  bit  flag_open [0:MAX_BLOCKS-1];
   bit  dlv_full  [0:MAX_BLOCKS-1];
   int  dlv_time  [0:MAX_BLOCKS-1];
+  int  burst_first [0:MAX_BURSTS-1];
   int  burst_end [0:MAX_BURSTS-1];
   int  sweeps_timed = 0;
+  int  p2_cur = -1;
   int  p1_starts = 0;
   int  p2_starts = 0;
   bit  prev_p1 = 0;
@@ -362,9 +367,13 @@ module pcc_tb;
   bit  s_x = 0;
   int  junk_left = 0;
 
+  // soft-symbol reception, by block
+  int  sym_time   [0:MAX_SOFT-1];
+  int  close_xfer [0:MAX_BLOCKS-1];
+  int  rx_blk = -1;
+
   // status pulses
-  int  late_owed = -1;
-  int  late_credit = -1;
+  int  late_at [0:MAX_BLOCKS-1];
   int  drop_owed = -1;
   int  drop_credit = -1;
   int  late_pulses = 0;
@@ -426,20 +435,40 @@ module pcc_tb;
       p1_first[i]  = -1;
       p1_last[i]   = -1;
       flag_xfer[i] = -1;
-      flag_open[i] = 0;
       dlv_full[i]  = 0;
       dlv_time[i]  = -1;
       blk_time[i]  = -1;
     end
-    for (i = 0; i < MAX_BURSTS; i++) burst_end[i] = -1;
+    for (i = 0; i < MAX_BLOCKS; i++) begin
+      close_xfer[i] = -1;
+      late_at[i]    = -1;
+    end
+    for (i = 0; i < MAX_BURSTS; i++) begin
+      burst_first[i] = -1;
+      burst_end[i]   = -1;
+    end
     for (i = 0; i < MAX_SAMPLES; i++) pair_time[i] = -1;
-    late_owed = -1;
-    late_credit = -1;
+    for (i = 0; i < MAX_SOFT; i++) sym_time[i] = -1;
+    rx_blk = -1;
+    p2_cur = -1;
     drop_owed = -1;
     drop_credit = -1;
   endtask
 
   initial epoch_clear();
+
+  // The transfer of the last P1(blk) sample is at the next rising edge, and
+  // the block's symbols follow back to back so that the last one is
+  // transferred dec_budget cycles after it.
+  task automatic dec_schedule(input int blk);
+    int i;
+    int slot;
+    for (i = dq_head; i < dq_tail; i++) begin
+      slot = i % QUEUE;
+      if (dq_blk[slot] == blk && dq_epoch[slot] == epoch)
+        dq_ready[slot] = cyc + 1 + dec_budget - dec_length(blk);
+    end
+  endtask
 
   // one cancelled sample, at the falling edge before its transfer
   task automatic take_sample();
@@ -471,12 +500,14 @@ module pcc_tb;
     if (sb_n == 0) begin
       if (ep_pairs < BLOCK * (blk + 1 + pass))
         fail($sformatf("P%0d(%0d) output after only %0d pairs", pass + 1, blk, ep_pairs));
+      if (b < MAX_BURSTS) burst_first[b] = cyc;
       if (pass == 0 && blk < MAX_BLOCKS) begin
         p1_first[blk] = cyc;
         if (dq_tail - dq_head < QUEUE) begin
           dq_blk[dq_tail % QUEUE]   = blk;
           dq_epoch[dq_tail % QUEUE] = epoch;
-          dq_ready[dq_tail % QUEUE] = cyc + dec_delay + ((blk == dec_slow_blk) ? dec_slow : 0);
+          dq_ready[dq_tail % QUEUE] = (dec_budget >= 0) ? NEVER
+                                    : cyc + dec_delay + ((blk == dec_slow_blk) ? dec_slow : 0);
           dq_tail++;
         end
       end
@@ -492,8 +523,15 @@ module pcc_tb;
     // end of the burst
     if (sb_n == BLOCK - 1) begin
       if (verbose) $display("%0t P%0d(%0d) burst done, cycle %0d", $realtime, pass + 1, blk, cyc);
-      if (pass == 0 && blk < MAX_BLOCKS) p1_last[blk] = cyc;
-      if (pass == 1) p2_bursts++;
+      if (pass == 0 && blk < MAX_BLOCKS) begin
+        p1_last[blk] = cyc;
+        if (dec_budget >= 0) dec_schedule(blk);
+      end
+      if (pass == 1) begin
+        p2_bursts++;
+        if (chk_events && blk < MAX_BLOCKS && !dlv_full[blk] && late_at[blk] < 0)
+          fail($sformatf("wait of P2(%0d) ended with symbols missing but no sts_late", blk));
+      end
       if (b < MAX_BURSTS) burst_end[b] = cyc;
       sb_b++;
       sb_n = 0;
@@ -502,18 +540,149 @@ module pcc_tb;
     end
   endtask
 
-  // A second-pass sweep can only be held by the subtraction of the pass two
-  // before it in engine order (burst 2k for P2(k)), which uses the same state
-  // bank. When that burst has left 16 cycles or more before P2(k) starts, the
-  // sweep runs at one sample every 4 cycles and P1(k+2) follows with no idle
-  // cycle, exactly 2048 cycles after the P2(k) start.
+  // ==========================================================================
+  // Schedule model
+  // ==========================================================================
+  // Times are cyc values at falling edges. A pair or symbol transferred at a
+  // rising edge is dated by the cycle that the edge opens; the writer counts
+  // a pair from that cycle, the soft writer a symbol from the next one. A
+  // pass decided in cycle c shows its strobe in cycle c+2, requests 4 cycles
+  // apart from c+1, and the engine is free 3 cycles after the last request.
+
   localparam int SWEEP_CYCLES = 4 * BLOCK;
 
+  function automatic int min2(input int a, input int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic int max2(input int a, input int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // first cycle in which symbol j of block k counts, NEVER if it never came
+  function automatic int sym_ready(input int k, input int j, input int latency);
+    int t;
+    if (k < 0 || k >= MAX_BLOCKS || j >= SYMBOLS) return NEVER;
+    t = sym_time[k * SYMBOLS + j];
+    return (t < 0) ? NEVER : t + latency;
+  endfunction
+
+  // pairs of the epoch transferred by cycle c
+  function automatic int pairs_by(input int c);
+    int lo;
+    int hi;
+    int mid;
+    lo = 0;
+    hi = min2(ep_pairs, MAX_SAMPLES);
+    while (lo < hi) begin
+      mid = (lo + hi) / 2;
+      if (pair_time[mid] <= c) lo = mid + 1;
+      else hi = mid;
+    end
+    return lo;
+  endfunction
+
+  // First cycle of [from, till) in which the design sees the writer at or
+  // beyond limit samples into the block it is writing, NEVER if none up to
+  // now. The position may be seen up to a cycle late, so delay 0 and 1 bound
+  // the cycle.
+  function automatic int limit_from(input int from, input int till, input int limit, input int delay);
+    int n;
+    int top;
+    int c;
+    if (limit < 0) return NEVER;
+    top = min2(ep_pairs, MAX_SAMPLES);
+    till = min2(till, cyc + 1);
+    n = pairs_by(from - delay);
+    for (c = from; c < till; c++) begin
+      while (n < top && pair_time[n] <= c - delay) n++;
+      if (n % BLOCK >= limit) return c;
+    end
+    return NEVER;
+  endfunction
+
+  // A sweep can also be held by the subtraction of the pass two before it
+  // in engine order, which reads the same state bank. It is not held when
+  // that burst left 16 cycles before the sweep started, or started that
+  // early and ran at full rate.
+  function automatic bit state_clear(input int b, input int start);
+    if (b < 0) return 1;
+    if (b >= MAX_BURSTS || burst_first[b] < 0 || burst_end[b] < 0) return 0;
+    if (burst_end[b] + 16 <= start) return 1;
+    return burst_first[b] + 16 <= start && burst_end[b] - burst_first[b] <= 2 * (BLOCK - 1);
+  endfunction
+
+  // cycle from which the engine is free after P1(k), whose sweep reads
+  // sample n once the writer has it; -1 if not known
+  function automatic int p1_free(input int k);
+    int n;
+    int e;
+    int c;
+    if (k >= MAX_BLOCKS || p1_start[k] < 0) return -1;
+    e = p1_start[k] - 1;
+    c = e;
+    for (n = 0; n < BLOCK; n++) begin
+      if (pair_time[k * BLOCK + n] < 0) return -1;
+      c = max2(e, pair_time[k * BLOCK + n]);
+      e = c + 4;
+    end
+    return c + 3;
+  endfunction
+
+  // Sweep of P2(k) with its wait going on up to cycle wait_end: sample n is
+  // issued once symbol n/2+5 counts. Gives the last request and the cycles
+  // held for symbols. With limit >= 0, a held cycle with the writer at or
+  // beyond the limit ends the wait (limit_end, else NEVER).
+  task automatic p2_sweep(input int k, input int wait_end, input int latency, input int limit, input int delay,
+                          output int last_issue, output int hold, output int limit_end);
+    int n;
+    int e;
+    int c;
+    int r;
+    int stop;
+    e = p2_start[k] - 1;
+    c = e;
+    hold = 0;
+    limit_end = NEVER;
+    for (n = 0; n < BLOCK; n++) begin
+      if (e <= wait_end) begin
+        r = sym_ready(k, n / 2 + 5, latency);
+        if (r > e) begin
+          stop = min2(r, wait_end + 1);
+          c = limit_from(e, stop, limit, delay);
+          if (c < stop) begin
+            limit_end = c;
+            wait_end = c;
+            stop = c + 1;
+          end
+          hold += stop - e;
+          e = stop;
+        end
+      end
+      c = e;
+      e = c + 4;
+    end
+    last_issue = c;
+  endtask
+
+  // An unheld second-pass sweep reads a sample every 4 cycles, and P1(k+2)
+  // follows it with no idle cycle, 2048 cycles after the P2(k) start. The
+  // sweep is surely unheld when no symbol would hold it even with the wait
+  // lasting until the block is full or closed; held sweeps are timed in
+  // check_wait, which knows the deadline and WAIT_LIMIT.
   task automatic check_sweep(input int k);
-    int burst_left;
-    if (p2_start[k] < 0 || 2 * k >= MAX_BURSTS) return;
-    burst_left = burst_end[2 * k];
-    if (burst_left < 0 || burst_left + 16 > p2_start[k]) return;
+    int launch;
+    int wait_end;
+    int last_issue;
+    int hold;
+    int limit_end;
+    if (k >= MAX_BLOCKS || p2_start[k] < 0 || !state_clear(2 * k, p2_start[k])) return;
+    launch = p2_start[k] - 2;
+    wait_end = min2(dlv_full[k] ? dlv_time[k] + 1 : NEVER, (close_xfer[k] >= 0) ? close_xfer[k] + 1 : NEVER);
+    if (sym_ready(k, 5, 1) <= launch && wait_end > launch) begin
+      p2_sweep(k, wait_end, 1, -1, 0, last_issue, hold, limit_end);
+      if (hold > 0) return;
+    end
     sweeps_timed++;
     if (p1_start[k + 2] - p2_start[k] != SWEEP_CYCLES)
       fail($sformatf("P1(%0d) started %0d cycles after P2(%0d), expected %0d for an unheld sweep",
@@ -524,7 +693,6 @@ module pcc_tb;
   task automatic take_start(input bit second);
     int pass;
     int blk;
-    bit late;
     pass = burst_pass(st_n);
     blk = burst_block(st_n);
     if (verbose) $display("%0t P%0d(%0d) start, cycle %0d, %0d pairs", $realtime, second + 1, blk, cyc, ep_pairs);
@@ -534,17 +702,9 @@ module pcc_tb;
       if (second) begin
         p2_start[blk] = cyc;
         p2_starts++;
+        p2_cur = blk;
         if (sb_b <= burst_of(0, blk))
           fail($sformatf("P2(%0d) started before the P1(%0d) output had finished", blk, blk));
-        late = !dlv_full[blk];
-        if (chk_events) begin
-          if (late_credit >= 0) begin
-            if (late) late_credit = -1;
-            else fail($sformatf("sts_late without missing symbols near P2(%0d) start", blk));
-          end else if (late) begin
-            late_owed = cyc;
-          end
-        end
       end else begin
         p1_start[blk] = cyc;
         p1_starts++;
@@ -554,12 +714,35 @@ module pcc_tb;
     st_n++;
   endtask
 
+  // sts_late belongs to the wait of the last second pass started, which
+  // ends before that pass's sweep does
+  task automatic take_late();
+    int k;
+    k = p2_cur;
+    if (verbose)
+      $display("%0t sts_late, cycle %0d, P2(%0d) started at %0d", $realtime, cyc, k, (k >= 0) ? p2_start[k] : -1);
+    if (k < 0 || k >= MAX_BLOCKS) begin
+      fail("sts_late with no second pass started");
+    end else if (late_at[k] >= 0) begin
+      fail($sformatf("second sts_late for P2(%0d)", k));
+    end else if (k + 2 < MAX_BLOCKS && p1_start[k + 2] >= 0) begin
+      fail($sformatf("sts_late after the P2(%0d) sweep", k));
+    end else begin
+      if (dlv_full[k] && dlv_time[k] + 1 <= p2_start[k] - 2)
+        fail($sformatf("sts_late for P2(%0d), which had all its symbols when it started", k));
+      if (dec_on && dec_budget >= 0 && dec_budget <= 2048)
+        fail($sformatf("sts_late for P2(%0d) with every last symbol %0d cycles after the last P1 sample", k, dec_budget));
+      late_at[k] = cyc;
+    end
+  endtask
+
   always @(posedge clk) cyc <= cyc + 1;
 
   always @(negedge clk) begin : tick
     int slot;
     int blk;
     int len;
+    int lag;
 
     // ---- transfers at the rising edge just passed
     if (c_x) begin
@@ -589,14 +772,18 @@ module pcc_tb;
         junk_left--;
         if (junk_left <= 0) dq_head++;
       end else begin
-        if (d_sym == 0 && dq_epoch[slot] == epoch && blk < MAX_BLOCKS) begin
-          flag_xfer[blk] = cyc;
-          flag_open[blk] = !dec_doomed(slot);
-        end
+        if (d_sym == 0 && dq_epoch[slot] == epoch && blk < MAX_BLOCKS) flag_xfer[blk] = cyc;
         if (d_sym == 0 && dec_doomed(slot) && chk_events) begin
           if (drop_owed >= 0) fail("two discarded soft blocks in a row");
           drop_owed = cyc;
         end
+
+        // any flagged symbol closes the open reception
+        if (d_sym == 0) begin
+          if (rx_blk >= 0 && close_xfer[rx_blk] < 0) close_xfer[rx_blk] = cyc;
+          rx_blk = (dec_doomed(slot) || blk >= MAX_BLOCKS) ? -1 : blk;
+        end
+        if (!dec_doomed(slot) && blk < MAX_BLOCKS && d_sym < SYMBOLS) sym_time[blk * SYMBOLS + d_sym] = cyc;
         d_sym++;
         if (d_sym == SYMBOLS && !dec_doomed(slot) && blk < MAX_BLOCKS) begin
           dlv_full[blk] = 1;
@@ -679,10 +866,7 @@ module pcc_tb;
       if (sts_drop && prev_drop) fail("sts_drop longer than one cycle");
       if (sts_late && !prev_late) begin
         late_pulses++;
-        if (chk_events) begin
-          if (late_owed >= 0) late_owed = -1;
-          else late_credit = cyc;
-        end
+        if (chk_events) take_late();
       end
       if (sts_drop && !prev_drop) begin
         drop_pulses++;
@@ -694,14 +878,6 @@ module pcc_tb;
       prev_late = sts_late;
       prev_drop = sts_drop;
       if (chk_events) begin
-        if (late_owed >= 0 && cyc - late_owed > 6) begin
-          fail("second pass started with missing symbols but no sts_late");
-          late_owed = -1;
-        end
-        if (late_credit >= 0 && cyc - late_credit > 6) begin
-          fail("sts_late with no second pass starting");
-          late_credit = -1;
-        end
         if (drop_owed >= 0 && cyc - drop_owed > 8) begin
           fail("soft block with a wrong tag but no sts_drop");
           drop_owed = -1;
@@ -769,9 +945,12 @@ module pcc_tb;
       r_x = ref_valid && ref_ready;
       s_x = soft_valid && soft_ready;
       if (c_x != r_x) fail("composite and reference transferred apart");
-      if (c_x && chk_accept && cyc - ((c_rise > r_rise) ? c_rise : r_rise) > 1)
-        fail($sformatf("pair %0d accepted %0d cycles after its valids rose",
-                       c_idx, cyc - ((c_rise > r_rise) ? c_rise : r_rise)));
+      if (c_x) begin
+        lag = cyc - ((c_rise > r_rise) ? c_rise : r_rise) - 1;
+        if (lag > 0) held_pairs++;
+        if (lag > longest_hold) longest_hold = lag;
+        if (chk_accept && lag > 0) fail($sformatf("pair %0d accepted %0d cycles after its valids rose", c_idx, lag + 1));
+      end
       if (c_x && c_idx != r_idx) fail($sformatf("composite %0d paired with reference %0d", c_idx, r_idx));
       if (canc_valid && canc_ready) take_sample();
       else if (canc_valid) begin
@@ -808,8 +987,12 @@ module pcc_tb;
   bit         rm_known = 0;      // content of the node's read register known
   logic [7:0] rm_read_data = 8'h00;
   realtime    rstn_change = 0.0;
+  realtime    rstn_fall = -1.0e9;
 
-  always @(rst_n) rstn_change = $realtime;
+  always @(rst_n) begin
+    rstn_change = $realtime;
+    if (!rst_n) rstn_fall = $realtime;
+  end
 
   always @(posedge ring_clk) begin
     if (!ring_rst_n) rm_edges = 0;
@@ -877,6 +1060,11 @@ module pcc_tb;
         // is known unless a second read was taken before any fetch.
         if (op == OP_FETCH && !ring_out[4] && rm_known && rm_out2 !== rm_read_data)
           fail($sformatf("fetch without rd_valid returned %02h, the last completed read was %02h", rm_out2, rm_read_data));
+        // rd_valid needs a read taken since the last fetch and core reset. A
+        // core reset that falls less than a ring_clk cycle before byte 2 may
+        // clear the flag only after this fetch has sampled it.
+        if (op == OP_FETCH && ring_out[4] && !rm_reading && rstn_fall <= edge_time - 80.0)
+          fail($sformatf("fetch with rd_valid (data %02h), no read taken since the last fetch or core reset", rm_out2));
         if (op == OP_FETCH && ring_out[4]) begin
           rm_reading = 0;
           rm_known = 1;
@@ -1161,41 +1349,121 @@ module pcc_tb;
     end
   endtask
 
-  // The wait of P2(k) ends at the first of its events (interface
-  // specification, section 4) but not before the forward engine is free and
-  // the P1(k) output has ended. The engine is free at the latest when the
-  // P1(k+1) output starts less the smoother's 1024 cycles. P2(k) must start
-  // within 8 cycles of the end of the wait.
-  int wait_slack = 1 << 30;
+  // first cycle in which a second pass ready at cycle ready may start
+  function automatic int start_cycle(input int ready, input int symbols_at, input int fixed_end,
+                                     input int limit, input int delay);
+    int held_till;
+    if (symbols_at <= ready || fixed_end <= ready) return ready;
+    held_till = min2(symbols_at, fixed_end);
+    return min2(held_till, limit_from(ready, held_till, limit, delay));
+  endfunction
 
+  // P2(k) starts within 8 cycles of the first cycle with the engine free,
+  // the P1(k) output ended, and symbols 0 to 5 received or the wait ended.
+  // The wait ends with the block full or closed, at the deadline plus
+  // margin, or where the pass is held for a symbol (at its start or in its
+  // sweep) with the writer at or beyond limit samples into its block. If
+  // symbols are missing then, sts_late comes with frm_p2_start for a wait
+  // that ended at the start and 2 cycles after the end otherwise.
   task automatic check_wait(input int k, input int margin, input int limit);
-    int trigger;
-    int begin_by;
-    int low;
-    int high;
-    int written;
-    trigger = p1_last[k] + 2048 + margin;
-    written = (limit > 0 && (k + 2) * BLOCK + limit <= MAX_SAMPLES) ? pair_time[(k + 2) * BLOCK + limit - 1] : -1;
-    if (written >= 0 && written < trigger) trigger = written;
-    if (dlv_full[k] && dlv_time[k] < trigger) trigger = dlv_time[k];
-    if (flag_open[k] && flag_open[k + 1] && flag_xfer[k + 1] < trigger) trigger = flag_xfer[k + 1];
-    begin_by = p1_first[k + 1] - 1024 + 16;
-    if (p1_last[k] + 2 > begin_by) begin_by = p1_last[k] + 2;
-    low = (limit == 0) ? p1_last[k] : trigger - 1;
-    // the engine is busy with P1(k+1) until that pass has read the block's last sample
-    if ((k + 2) * BLOCK <= MAX_SAMPLES && pair_time[(k + 2) * BLOCK - 1] > low) low = pair_time[(k + 2) * BLOCK - 1];
-    high = ((trigger > begin_by) ? trigger : begin_by) + 8 + 2;
+    int free_lo;
+    int free_hi;
+    int ready_lo;
+    int ready_hi;
+    int full_at;
+    int close_at;
+    int fixed_end;
+    int symbols_at;
+    int start_lo;
+    int start_hi;
+    int launch;
+    int end_lo;
+    int end_hi;
+    int last_issue;
+    int hold;
+    int limit_end;
+    int early;
+    int late;
+    bit at_start;
+    bit clear;
+
+    // engine free after P1(k+1), P1(k) output ended
+    free_lo = (k + 1 < MAX_BLOCKS) ? p1_free(k + 1) : -1;
+    if (p2_start[k] < 0 || p1_last[k] < 0 || free_lo < 0 || p1_first[k + 1] < 0) begin
+      fail($sformatf("P2(%0d) wait not judged: start %0d, P1(%0d) output end %0d, engine free after P1(%0d) %0d",
+                     k, p2_start[k], k, p1_last[k], k + 1, free_lo));
+      return;
+    end
+    free_hi = state_clear((k == 0) ? -1 : burst_of(0, k), p1_start[k + 1]) ? free_lo
+            : max2(free_lo, p1_first[k + 1] - 1024 + 16);
+    ready_lo = max2(p1_last[k] + 2, free_lo);
+    ready_hi = max2(p1_last[k] + 2, free_hi);
+
+    // wait events that do not depend on the sweep
+    full_at    = dlv_full[k] ? dlv_time[k] + 1 : NEVER;
+    close_at   = (close_xfer[k] >= 0) ? close_xfer[k] + 1 : NEVER;
+    fixed_end  = min2(min2(full_at, close_at), p1_last[k] + 2048 + margin);
+    symbols_at = sym_ready(k, 5, 1);
+
+    // start window
+    start_lo = start_cycle(ready_lo, symbols_at, fixed_end, limit, 0);
+    start_hi = start_cycle(ready_hi, symbols_at, fixed_end, limit, 1);
     if (verbose)
-      $display("P2(%0d) start %0d: window %0d to %0d (wait end %0d, free by %0d, writer block start %0d)",
-               k, p2_start[k], low, high, trigger, begin_by, blk_time[k + 2]);
-    if (p2_start[k] < 0 || p1_first[k + 1] < 0 || p1_last[k] < 0) begin
-      fail($sformatf("P2(%0d) wait not judged: start %0d, P1(%0d) output %0d, P1(%0d) output %0d",
-                     k, p2_start[k], k, p1_last[k], k + 1, p1_first[k + 1]));
-    end else if (p2_start[k] < low || p2_start[k] > high) begin
-      fail($sformatf("P2(%0d) started at cycle %0d, expected %0d to %0d (wait end %0d, engine free by %0d)",
-                     k, p2_start[k], low, high, trigger, begin_by));
-    end else if (high - p2_start[k] < wait_slack) begin
-      wait_slack = high - p2_start[k];
+      $display("P2(%0d) start %0d: window %0d to %0d (ready %0d to %0d, symbols 0-5 %0d, wait events %0d)",
+               k, p2_start[k], start_lo + 2, start_hi + 10, ready_lo, ready_hi, symbols_at, fixed_end);
+    if (p2_start[k] < start_lo + 2 || p2_start[k] > start_hi + 10) begin
+      fail($sformatf("P2(%0d) started at cycle %0d, expected %0d to %0d (engine free %0d, P1(%0d) out %0d, symbols 0-5 %0d, wait events %0d)",
+                     k, p2_start[k], start_lo + 2, start_hi + 10, free_lo, k, p1_last[k] + 2, symbols_at, fixed_end));
+      return;
+    end
+
+    // end of the wait, at the start or in the sweep
+    launch = p2_start[k] - 2;
+    at_start = symbols_at > launch || fixed_end <= launch;
+    clear = state_clear(2 * k, p2_start[k]);
+    hold = 0;
+    if (at_start) begin
+      end_lo = launch;
+      end_hi = launch;
+    end else begin
+      p2_sweep(k, fixed_end, 1, clear ? limit : -1, 1, last_issue, hold, limit_end);
+      end_hi = min2(fixed_end, limit_end);
+      p2_sweep(k, fixed_end, 1, clear ? limit : -1, 0, last_issue, hold, limit_end);
+      end_lo = min2(fixed_end, limit_end);
+    end
+    if (verbose)
+      $display("P2(%0d) wait ended %0s in cycle %0d to %0d, held %0d cycles for symbols, all symbols %0d, sts_late %0d",
+               k, at_start ? "at the start" : "in the sweep", end_lo, end_hi, hold, full_at, late_at[k]);
+    if (dec_on && dec_budget >= 0 && dec_budget <= 2048 && hold > 0)
+      fail($sformatf("P2(%0d) held %0d cycles for symbols with every last symbol %0d cycles after the last P1 sample",
+                     k, hold, dec_budget));
+
+    // sts_late, against the fixed events alone where the subtraction may hold the sweep
+    if (!at_start && !clear) begin
+      if ((late_at[k] >= 0) ? (late_at[k] < p2_start[k] || late_at[k] > fixed_end + 3) : full_at > fixed_end)
+        fail($sformatf("P2(%0d): sts_late at cycle %0d, wait events %0d, all symbols %0d",
+                       k, late_at[k], fixed_end, full_at));
+    end else if (full_at <= end_lo) begin
+      if (late_at[k] >= 0)
+        fail($sformatf("P2(%0d): sts_late at cycle %0d, but its wait ended in cycle %0d with all symbols",
+                       k, late_at[k], end_hi));
+    end else if (at_start) begin
+      if (late_at[k] != p2_start[k])
+        fail($sformatf("P2(%0d) started at cycle %0d with symbols missing, sts_late at %0d",
+                       k, p2_start[k], late_at[k]));
+    end else if (full_at > end_hi && (late_at[k] < end_lo + 1 || late_at[k] > end_hi + 3)) begin
+      fail($sformatf("P2(%0d): wait ended in cycle %0d to %0d with symbols missing, sts_late at %0d, expected 2 cycles later",
+                     k, end_lo, end_hi, late_at[k]));
+    end
+
+    // a sweep held for symbols, timed by the start of P1(k+2)
+    if (clear && hold > 0 && k + 2 < MAX_BLOCKS && p1_start[k + 2] >= 0) begin
+      p2_sweep(k, end_lo, 0, -1, 0, early, hold, limit_end);
+      p2_sweep(k, end_hi, 2, -1, 0, late, hold, limit_end);
+      sweeps_timed++;
+      if (p1_start[k + 2] < early + 5 || p1_start[k + 2] > late + 5)
+        fail($sformatf("P1(%0d) started at cycle %0d, expected %0d to %0d after a P2(%0d) sweep held for symbols",
+                       k + 2, p1_start[k + 2], early + 5, late + 5, k));
     end
   endtask
 
@@ -1247,10 +1515,10 @@ module pcc_tb;
   task automatic bench_end();
     wait_cycles(4);
     $display("FREQ judged %0d times, %0d second-pass sweeps timed", freq_checked, sweeps_timed);
-    if (errors == 0 && late_owed < 0 && drop_owed < 0) begin
+    if (errors == 0 && drop_owed < 0) begin
       $display("BENCH PASS");
     end else begin
-      if (late_owed >= 0 || drop_owed >= 0) $display("ERROR pending sts_late or sts_drop never came");
+      if (drop_owed >= 0) $display("ERROR pending sts_drop never came");
       $display("BENCH FAIL %0d errors", errors);
     end
     $finish;
@@ -1265,10 +1533,13 @@ module pcc_tb;
     return int'(freq_mem[n - 1][15:0]);
   endfunction
 
-  // model scenarios at 10 Msps with a prompt decoder
-  task automatic run_stream(input string name, input bit figure, input bit narrow);
+  // Model scenarios at 10 Msps. The decoder answers each block promptly, or
+  // with budget >= 0 sends its symbols one per cycle, the last one budget
+  // cycles after the block's last P1 sample.
+  task automatic run_stream(input string name, input bit figure, input bit narrow, input int budget);
     real x;
     int n;
+    int k;
     load_case(name);
     n = freq_n;
     wd_limit = vec_blocks * 4400 + 10000;
@@ -1277,6 +1548,10 @@ module pcc_tb;
     expect_all(1);
     chk_accept = 1;
     no_stall = 1;
+    if (budget >= 0) begin
+      dec_budget = budget;
+      dec_gap = 0;
+    end
     fork
       freq_watch(n);
     join_none
@@ -1290,15 +1565,25 @@ module pcc_tb;
         $display("FIGURE sample_cycles %0.3f", x);
       end
     end
+    if (budget >= 0) begin
+      for (k = 0; k < n; k++)
+        if (dlv_time[k] - p1_last[k] - 1 != budget)
+          fail($sformatf("last symbol of block %0d %0d cycles after the last P1(%0d) sample, expected %0d",
+                         k, dlv_time[k] - p1_last[k] - 1, k, budget));
+    end
     check_waits(0, n - 1, 64, 32);
     check_counters(0, 0, ST_RUNNING, last_freq(n));
   endtask
 
-  // canc_ready random at one half, inputs at full rate
+  // Inputs at full rate, first with canc_ready random at one half, then,
+  // after a core reset, with canc_ready high and a decoder whose last symbol
+  // comes 1989 cycles after the last P1 sample of its block.
   task automatic run_backpressure();
     real x;
+    int k;
+    int stall_before;
     load_case("nominal");
-    wd_limit = 80000;
+    wd_limit = 110000;
     power_on(20 * period_ns);
     expect_all(1);
     exp_nb = 13;
@@ -1314,12 +1599,38 @@ module pcc_tb;
     $display("FIGURE backpressure_cycles %0.3f", x);
     check_waits(0, 5, 64, 32);
     check_counters(0, 0, ST_RUNNING | ((stall_cycles > 0) ? ST_STALL : 8'h00), last_freq(6));
+
+    // peak input, decoder within its budget
+    src_mode = 0;
+    core_reset(20 * period_ns);
+    wait_cycles(12);
+    canc_mode = CANC_READY;
+    dec_budget = 1989;
+    dec_gap = 0;
+    stall_before = stall_cycles;
+    expect_all(1);
+    exp_nb = 15;
+    fork
+      freq_watch(7);
+    join_none
+    start_sources(SRC_FULL, 8);
+    finish_traffic();
+    for (k = 0; k < 7; k++)
+      if (dlv_time[k] - p1_last[k] - 1 != 1989)
+        fail($sformatf("last symbol of block %0d %0d cycles after the last P1(%0d) sample, expected 1989",
+                       k, dlv_time[k] - p1_last[k] - 1, k));
+    x = real'(p1_start[7] - p1_start[3]) / real'(pairs_by(p1_start[7]) - pairs_by(p1_start[3]));
+    $display("peak input, decoder at 1989 cycles: %0.3f cycles per sample from P1(3) to P1(7)", x);
+    if (x > 8.0) fail($sformatf("%0.3f cycles per sample at peak input, expected 8", x));
+    check_waits(0, 6, 64, 32);
+    check_counters(0, 0, ST_RUNNING | ((stall_cycles > stall_before) ? ST_STALL : 8'h00), last_freq(7));
   endtask
 
-  // a stall of 6000 cycles in the middle of a burst, inputs at full rate
+  // A stall of 6000 cycles in the middle of a burst, inputs at full rate.
   // The decoder never answers block 6, while block 4 before it in the same
-  // soft bank got all its symbols, so P2(6) must wait for its deadline and
-  // pulse sts_late. The model's vectors do not cover the P2(6) burst.
+  // soft bank got all its symbols. P2(6) is held at its start, and with the
+  // writer idle after the last block only the deadline ends its wait, with
+  // sts_late. The model's vectors do not cover the P2(6) burst.
   task automatic run_stall();
     int stall_at;
     load_case("nominal");
@@ -1348,11 +1659,12 @@ module pcc_tb;
     check_counters(1, 0, ST_RUNNING | ST_STALL | ST_LATE, -1);
   endtask
 
-  // A decoder that never answers, 20 blocks. Each wait ends by the deadline
-  // at first, then by WAIT_LIMIT 40 with a late deadline from P1(8). The
-  // second passes then start 39 samples into the block, since the forward
-  // engine has no idle cycle, so with WAIT_LIMIT 8 from P1(14) the limit
-  // already holds when each wait begins.
+  // A decoder that never answers, 20 blocks. Every second pass is held at
+  // its start, and its wait ends by the deadline or by WAIT_LIMIT: the
+  // deadline at first, then WAIT_LIMIT 40 with a late deadline from P1(8).
+  // The second passes are then ready 39 samples into the block, since the
+  // forward engine has no idle cycle, so with WAIT_LIMIT 8 from P1(14) the
+  // limit already holds when each pass is first held.
   task automatic run_silent();
     int n;
     load_case("silent");
@@ -1387,17 +1699,26 @@ module pcc_tb;
     check_counters(p2_starts, 0, ST_RUNNING | ST_LATE, last_freq(n));
   endtask
 
-  // 255 symbols of block 2, closed by the flagged symbol of block 3; block 4
-  // answered late, so that its last symbol ends the wait of P2(4)
+  // Block 2 has 255 symbols. P2(2) starts once its symbols 0 to 5 are in and
+  // the engine is free, and the flagged symbol of block 3 then closes the
+  // reception, which ends the wait with a symbol missing. Block 4 is
+  // answered so late that P2(4) is held at its start until symbol 5 comes;
+  // its sweep then trails the decoder until the last symbol ends the wait.
+  // After a core reset block 3 is answered late instead: the P2(2) sweep is
+  // held at sample 500 for the missing symbol 255 until the writer is
+  // WAIT_LIMIT samples into block 4, which ends the wait.
   task automatic run_short();
     int n;
+    int sym5;
+    int late_before;
+    int stall_before;
     load_case("short");
     n = freq_n;
-    wd_limit = vec_blocks * 4400 + 12000;
+    wd_limit = (vec_blocks + 7) * 4400 + 12000;
     power_on(20 * period_ns);
     expect_all(1);
     dec_slow_blk = 4;
-    dec_slow = 2000;
+    dec_slow = 3000;
     reg_write(A_WAIT_LIMIT, 8'hFF);
     reg_write(A_MARGIN_LO, 8'hA0);
     reg_write(A_MARGIN_HI, 8'h0F);
@@ -1408,13 +1729,42 @@ module pcc_tb;
     start_sources(SRC_PACED, vec_blocks);
     finish_traffic();
     if (flag_xfer[3] < 0 || p2_start[2] < 0) fail("block 3 flag or P2(2) start missing");
-    else if (p2_start[2] < flag_xfer[3] || p2_start[2] > flag_xfer[3] + 9)
-      fail($sformatf("P2(2) started at cycle %0d, block 3 flag at %0d", p2_start[2], flag_xfer[3]));
-    if (dlv_time[4] < 0 || p2_start[4] < dlv_time[4] || p2_start[4] > dlv_time[4] + 9)
-      fail($sformatf("P2(4) started at cycle %0d, last symbol of block 4 at %0d", p2_start[4], dlv_time[4]));
+    else if (p2_start[2] >= flag_xfer[3] || late_at[2] <= flag_xfer[3])
+      fail($sformatf("P2(2) started at cycle %0d with sts_late at %0d, block 3 flag at %0d",
+                     p2_start[2], late_at[2], flag_xfer[3]));
+    sym5 = sym_time[4 * SYMBOLS + 5];
+    if (sym5 < 0 || dlv_time[4] < 0 || p2_start[4] < sym5 + 3 || p2_start[4] > sym5 + 11 || p2_start[4] >= dlv_time[4])
+      fail($sformatf("P2(4) started at cycle %0d, symbol 5 of block 4 at %0d and its last symbol at %0d",
+                     p2_start[4], sym5, dlv_time[4]));
     if (late_pulses != 1) fail($sformatf("%0d sts_late pulses, expected 1", late_pulses));
     check_waits(0, n - 1, 4000, 255);
     check_counters(1, 0, ST_RUNNING | ST_LATE | ((stall_cycles > 0) ? ST_STALL : 8'h00), last_freq(n));
+
+    // P2(2) held for a symbol, five blocks
+    src_mode = 0;
+    core_reset(20 * period_ns);
+    wait_cycles(12);
+    late_before = late_pulses;
+    stall_before = stall_cycles;
+    dec_slow_blk = 3;
+    dec_slow = 1000;
+    reg_write(A_WAIT_LIMIT, 8'hFF);
+    reg_write(A_MARGIN_LO, 8'hA0);
+    reg_write(A_MARGIN_HI, 8'h0F);
+    reg_write(A_COMMIT, 8'h00);
+    expect_all(1);
+    exp_nb = 9;
+    fork
+      freq_watch(4);
+    join_none
+    start_sources(SRC_PACED, 5);
+    finish_traffic();
+    if (late_pulses - late_before != 1) fail($sformatf("%0d sts_late pulses, expected 1", late_pulses - late_before));
+    if (p2_start[2] < 0 || flag_xfer[3] < 0 || late_at[2] < p2_start[2] + 2000 || late_at[2] > flag_xfer[3])
+      fail($sformatf("P2(2) started at cycle %0d with sts_late at %0d, block 3 flag at %0d",
+                     p2_start[2], late_at[2], flag_xfer[3]));
+    check_waits(0, 3, 4000, 255);
+    check_counters(1, 0, ST_RUNNING | ST_LATE | ((stall_cycles > stall_before) ? ST_STALL : 8'h00), last_freq(4));
   endtask
 
   // core resets amid soft-symbol blocks
@@ -1654,7 +2004,9 @@ module pcc_tb;
     logic [7:0] st;
     logic [7:0] got;
     int a;
+    int i;
     int k;
+    int gap;
     int delta [0:4];
     load_case("silent");
     wd_limit = 60000;
@@ -1698,6 +2050,39 @@ module pcc_tb;
     check_reg(8'hFF, 8'h00);
     ring_frame({OP_STATUS, NODE}, A_CTRL, 8'h66, 8'h99, o2, st);
     if (o2 !== 8'h66 || st !== 8'h00) fail($sformatf("status frame with the core running: %02h %02h", o2, st));
+    ring_idle(2);
+
+    // a completed read of ID left unfetched, then rst_n low for 4 ring_clk
+    // cycles at several points after it; the fetch after the release finds
+    // no read
+    for (i = 0; i < 6; i++) begin
+      gap = (i == 0) ? 12 : 6 + 2 * i;
+      ring_op(OP_READ, A_ID, 8'h00, o2, st);
+      expect8("read before a core reset: status", st, 8'h80);
+      ring_idle(gap);
+      wait_cycles(i % 3);
+      core_reset(4 * 40.0);
+      ring_idle(12);
+      ring_op(OP_FETCH, 8'h00, 8'h00, o2, st);
+      expect8($sformatf("fetch after a core reset %0d ring_clk cycles after a read: status", gap), st, 8'h00);
+      ring_idle(2);
+    end
+
+    // and a fetch while rst_n is low
+    ring_op(OP_READ, A_ID, 8'h00, o2, st);
+    ring_idle(12);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    ring_idle(2);
+    ring_op(OP_FETCH, 8'h00, 8'h00, o2, st);
+    expect8("fetch during a core reset: status", st, 8'h20);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    ring_idle(12);
+    ring_op(OP_FETCH, 8'h00, 8'h00, o2, st);
+    expect8("fetch after a core reset with a fetch in it: status", st, 8'h00);
     ring_idle(2);
 
     // bits above a field's width
@@ -1864,6 +2249,36 @@ module pcc_tb;
     check_counters(p2_starts, 0, ST_RUNNING | ST_LATE, 0);
   endtask
 
+  // Run by hand only: 10 Msps, a decoder that never answers, SOFT_MARGIN
+  // 65535 and WAIT_LIMIT from +wait_limit=N. Every second pass is held at its
+  // start until the writer is N samples into its block, and the figures say
+  // whether that holds any pair of the source.
+  task automatic run_wait_limit();
+    int limit;
+    int n;
+    limit = 32;
+    if ($value$plusargs("wait_limit=%d", limit)) begin
+    end
+    load_case("silent");
+    n = freq_n;
+    wd_limit = vec_blocks * 8200 + 20000;
+    power_on(20 * period_ns);
+    expect_all(1);
+    dec_on = 0;
+    reg_write(A_MARGIN_LO, 8'hFF);
+    reg_write(A_MARGIN_HI, 8'hFF);
+    reg_write(A_WAIT_LIMIT, limit[7:0]);
+    reg_write(A_COMMIT, 8'h00);
+    start_sources(SRC_PACED, vec_blocks);
+    finish_traffic();
+    $display("WAIT_LIMIT %0d, %0d blocks at 10 Msps", limit, vec_blocks);
+    $display("FIGURE held_pairs %0d", held_pairs);
+    $display("FIGURE longest_hold_cycles %0d", longest_hold);
+    $display("FIGURE stall_cycles %0d", stall_cycles);
+    check_waits(0, n - 1, 65535, limit);
+    check_counters(p2_starts, 0, ST_RUNNING | ST_LATE | ((stall_cycles > 0) ? ST_STALL : 8'h00), last_freq(n));
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -1875,10 +2290,10 @@ module pcc_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
     $display("run %s", test_name);
-    if (test_name == "workload") run_stream("nominal", 1, 0);
-    else if (test_name == "freq_1k") run_stream("freq_1k", 0, 1);
-    else if (test_name == "far_offset") run_stream("far_offset", 0, 1);
-    else if (test_name == "phase_noise") run_stream("phase_noise", 0, 0);
+    if (test_name == "workload") run_stream("nominal", 1, 0, -1);
+    else if (test_name == "freq_1k") run_stream("freq_1k", 0, 1, -1);
+    else if (test_name == "far_offset") run_stream("far_offset", 0, 1, -1);
+    else if (test_name == "phase_noise") run_stream("phase_noise", 0, 0, 2040);
     else if (test_name == "backpressure") run_backpressure();
     else if (test_name == "stall") run_stall();
     else if (test_name == "silent") run_silent();
@@ -1887,6 +2302,7 @@ module pcc_tb;
     else if (test_name == "wrong_tag") run_wrong_tag();
     else if (test_name == "resets") run_resets();
     else if (test_name == "ring") run_ring();
+    else if (test_name == "wait_limit") run_wait_limit();
     else fail($sformatf("unknown run %s", test_name));
     bench_end();
   end
