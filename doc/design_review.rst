@@ -158,15 +158,18 @@ none), and the test or run that covers it. Bench runs are named by their
        from the frame bank.
      - ``workload`` (sample_cycles 8.0), and a 40-block run of the sequencer
    * - R18
-     - The subtraction of P1(k) ends about 2099 cycles after its forward
-       sweep at 6 taps, so P2(k) is due about 1997 cycles after the last
-       first-pass sample leaves. A decoder that uses a full 2048 cycles delays
-       every second pass by about 50 cycles, and since the forward engine has
-       no idle cycle, the lag grows until ``WAIT_LIMIT`` ends the waits and
-       second passes run with their last symbols missing.
-     - minor
-     - The decoder's budget is stated as the time from the last first-pass
-       sample to the nominal second-pass start (interface specification,
-       section 3.3); ``SOFT_MARGIN`` and ``WAIT_LIMIT`` bound what a later
-       decoder costs.
-     - bench ``workload`` (decoder within budget, no ``sts_late``)
+     - The backward sweep and subtraction of P1(k) end about 2122 cycles
+       after its forward sweep, and P2(k) is due 4096 cycles after that
+       sweep, since the forward engine has no idle cycle. A second pass that
+       waited for all 256 symbols would leave the decoder about 1974 cycles,
+       not half a block period, and a decoder that used its budget would
+       delay every later pass until ``WAIT_LIMIT`` ended the waits with
+       symbols missing.
+     - serious
+     - The second pass starts with symbols 0 to 5 and trails the soft-symbol
+       writer, reading symbol j about 8(j-5) cycles after its start, so a
+       decoder whose last symbol comes 2048 cycles after the last first-pass
+       sample never holds it (interface specification, sections 3.3 and 4).
+     - bench ``phase_noise`` (nominal rate, last symbol 2040 cycles after the
+       last first-pass sample), ``backpressure`` (peak input, 1989 cycles),
+       ``short`` (late decoders held at the start and within the sweep)

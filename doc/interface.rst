@@ -122,7 +122,7 @@ insertion.
      - out
      - 1
      - east
-     - one-cycle pulse when a second pass starts with soft symbols missing
+     - one-cycle pulse when a soft-symbol wait ends with symbols missing
    * - ``sts_drop``
      - out
      - 1
@@ -237,7 +237,10 @@ The rules for accepting soft symbols are these.
 
 Symbols that have not been received when the wait ends are missing. They are
 regenerated as zero and carry zero reliability. A wait that ends with any
-symbol missing pulses ``sts_late`` and counts in ``LATE_COUNT``.
+symbol missing pulses ``sts_late`` and counts in ``LATE_COUNT``. Where the
+wait ends at the start of the second pass, the pulse comes with
+``frm_p2_start``; where it ends during the pass, within 3 cycles after its
+ending event.
 
 The decoder's budget is half a block period, 2048 cycles, counted from the
 transfer of the last sample of the block's first-pass burst to the transfer of
@@ -287,15 +290,22 @@ for a symbol. The wait ends at the first of the following events.
 #. The deadline plus ``SOFT_MARGIN`` cycles has passed. The deadline is 2048
    cycles after the last first-pass sample of block k was transferred, and
    the margin is the ``SOFT_MARGIN`` in force when that sample is transferred.
-#. The pass is held for a symbol while the frame writer is at or beyond
-   ``WAIT_LIMIT`` samples into the block it is writing. A writer that has
-   finished a block and waits for a frame bank is at sample 0 of the next
-   block.
+#. The pass is held for a symbol while the frame writer, as registered one
+   cycle earlier, is at or beyond ``WAIT_LIMIT`` samples into the block it is
+   writing. A writer that has finished a block is at sample 0 of the next
+   block, whether it waits for a frame bank or for input. In the cycle after
+   the writer has moved from sample 511 to sample 0, it still counts as at
+   sample 511.
 #. A flagged symbol for another block has closed block k's reception.
 
 The third condition bounds the time lost to a late or silent decoder. A
 decoder within its budget never holds the pass, so the condition never ends
 its wait, even at peak input where the writer is far into the next block.
+With ``WAIT_LIMIT`` at most 117, a decoder that never answers costs no
+throughput at the nominal rate, whatever ``SOFT_MARGIN`` is: every pair is
+accepted in the cycle after its valids rise. From 118 on, the lag that each
+wait leaves holds pairs, by up to 1,098 cycles at 255 (bench run
+``wait_limit``, 21 blocks at the nominal rate with ``SOFT_MARGIN`` 65535).
 
 The second pass starts within 8 cycles of the time that its start conditions
 hold. Once the wait has ended, the pass runs at one sample every 4 cycles.
