@@ -1,0 +1,235 @@
+============================================================================
+Run 16: second pass trailing the soft symbols, new RTL freeze
+============================================================================
+
+Run 16 lays out a new RTL freeze. The RTL changed in two places, both
+against the interface specification, and the sequencer's wait-limit
+compare was registered (section 1). It carries one flow change over run 15
+(section 2). The run is ``make -j2 THREADS=7 signoff`` at ``nice 5`` from
+a clean clone on an empty build folder; section 3 lists its starts and the
+stages that it reached.
+
+1 RTL changes
+=============
+
+1.1 Second pass and the decoder's budget
+----------------------------------------
+
+Cause. The first pass's backward sweep (1024 cycles) and subtraction (1024
+cycles) share the slot before the decoder's, with no room for their
+pipeline latency: the last first-pass sample of block k leaves about 2122
+cycles after the end of its forward sweep, and P2(k) is due 4096 cycles
+after that end, since the forward engine has no idle cycle. A second pass
+that waited for all 256 symbols therefore left a decoder about 1974
+cycles, not the half block period (2048 cycles) of the requirements. A
+decoder that used its budget delayed every later pass for good, until
+``WAIT_LIMIT`` ended the waits with the last symbols missing and
+``sts_late`` on every block. At peak input the writer is far into the next
+block when the wait begins, so the limit ended every wait at once.
+
+Change (``rtl/pcc_sequencer.sv``, ``rtl/pcc_far_regen.sv``). P2(k) starts
+once the engine is free, the last P1(k) sample has left and symbols 0 to 5
+have been received, or the wait has ended. While the wait goes on, the
+forward sweep issues sample n only once symbol n/2+5 (the one that the
+regenerator fetches for it) has been counted, and the regenerator reads
+the live count, frozen when the wait ends. ``WAIT_LIMIT`` ends a wait only
+where it holds the pass for a symbol. A wait that ends with symbols missing
+pulses ``sts_late``. Since the sweep reads symbol j about 8(j-5) cycles
+after its start, a decoder whose last symbol comes up to 2048 cycles after
+the last first-pass sample never holds it.
+
+1.2 rd_valid after a core reset
+-------------------------------
+
+Cause. In ``rtl/pcc_ring_node.sv`` the read register's ``read_valid`` was
+cleared only by the ring reset, a fetch or a taken read. The core reset,
+synchronized into ``ring_clk`` (``core_ready``), never reached it, so a read
+completed before ``rst_n`` fell was still fetched with ``rd_valid`` = 1
+after the reset. Change: ``read_valid`` is held clear while ``core_ready``
+is low.
+
+1.3 Wait-limit compare
+----------------------
+
+The new start condition put the writer's 9-bit compare against
+``WAIT_LIMIT`` on the second-pass launch and the soft-count paths, where
+run 15's outline B already missed setup by 0.413 ns
+(``u_sequencer.write_index[7]_reg`` to ``soft_count[5]_reg``). The compare
+is now registered (commit ``d443fe2``); the condition acts one cycle later.
+At the clock tree stage of run 16's outline A the launch slack of
+``write_index[7]_reg`` is 4.92 ns.
+
+2 Port-register delay cells against the launched paths' slack
+=============================================================
+
+In run 15's outline B the repair stage's port-register step hung
+``write_index[7]_reg`` on a 0.57 ns delay cell, which delayed every path
+that the register launches. The step (``flow/eco_clock.tcl``, commit
+``c9ae933``) now reads the worst setup slack of the paths that a group's
+registers launch (``slack_max`` of their outputs). Where it is less than the
+cell's delay plus 0.1 ns, it takes the smallest cell that brings the
+registers within 0.45 ns of the mean arrival, and none where they are
+within it already. At run 16's clock tree stage (outline A) no early group
+was near its launch slack, so the step placed the same 4 cells as before.
+
+3 Starts and stages
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - time (2026-12-28)
+     - commit
+     - start
+   * - 00:19
+     - ``8e3916a``
+     - clean clone, empty build folder
+   * - 00:23
+     - ``d443fe2``
+     - wait-limit compare registered (section 1.3); synthesis again
+   * - 00:41
+     - ``c9ae933``
+     - port-register step of section 2; clock tree stage again, earlier
+       stages kept by their content stamps
+
+Global route (``grt_summary.rpt``, slow corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - A, run 15
+     - A, run 16
+     - B, run 15
+     - B, run 16
+   * - setup WNS, global route before repair (ns)
+     - -1.278
+     - -1.458
+     - -1.345
+     - -1.155
+   * - setup WNS after repair (ns)
+     - -0.561
+     - -1.855
+     - -2.969
+     - -0.482
+   * - setup WNS / TNS after antenna repair (ns)
+     - -1.989 / -15.880
+     - -2.247 / -25.728
+     - -0.640 / -6.414
+     - -7.846 / -28.570
+   * - hold WNS after antenna repair, slow / fast (ns)
+     - -0.435 / -0.503
+     - +0.198 / -0.023
+     - +0.057 / -0.008
+     - -0.043 / -0.097
+   * - overflow after repair (tracks)
+     - 0
+     - 0
+     - 0
+     - 2
+
+Outline B's worst path after the antenna repair runs from
+``u_smoother.st_we_reg`` to ``u_state1`` ``din0[6]`` through 24 wire
+repeaters (``wire5030`` to ``wire5053``) of the electrical repair; the
+antenna repair's new route of one of their nets gives ``wire5047`` 0.62
+pF to drive (7.95 ns). The repair stage after detailed routing works on
+such nets; whether it mends this one is read there.
+
+4 Bench
+=======
+
+The bench (``tb/pcc_tb.sv``) was brought to the new rules and given tests
+of both faults, folded into existing runs, since the sign-off takes twelve
+runs at most:
+
+- the start and wait of every second pass are checked against a model of
+  the sweeps built from the observed pair and symbol times (engine free,
+  P1 output ended, symbols 0 to 5, the four ending events, holds for a
+  symbol), the start within 8 cycles; unheld second-pass sweeps must take
+  exactly 2048 cycles (24 timed in each stream run); ``sts_late`` is
+  matched to the end of its wait: with ``frm_p2_start`` where the wait
+  ends at the start, 2 cycles (plus or minus 1) after its end otherwise
+- ``phase_noise``: 13 blocks at the nominal rate, each block's 256 symbols
+  back to back with the last transferred 2040 cycles after the last
+  first-pass sample; no ``sts_late``, ``LATE_COUNT`` 0, every pair
+  accepted in the cycle after its valids rise, outputs against the model
+- ``backpressure``, second epoch after a core reset: 8 blocks at peak
+  input, ``canc_ready`` high, the last symbol 1989 cycles after the last
+  first-pass sample; no ``sts_late``, 8.000 cycles per sample between the
+  P1(3) and P1(7) starts
+- ``short``: block 4 answered 3,000 cycles late, so P2(4) is held at its
+  start until symbol 5; a second epoch holds P2(2) at sample 500 for
+  symbol 255 until ``WAIT_LIMIT`` 255 ends the wait
+- ``ring``: a read of ID taken and not fetched, ``rst_n`` low for 4
+  ``ring_clk`` cycles 8 to 16 cycles later, a fetch 12 cycles after the
+  release must return ``rd_valid`` = 0, and a fetch during the reset status
+  0x20; the ring monitor fails any fetch with ``rd_valid`` when no read was
+  taken since the last fetch or core reset
+
+On the previous RTL (``b143c5f``) with this bench:
+
+.. code-block:: text
+
+   [phase_noise] sts_late for P2(6) with every last symbol 2040 cycles after the last P1 sample
+   [phase_noise] P2(6) sample 265: canc_data 106f00, expected 107f03
+   [backpressure] sts_late for P2(2) with every last symbol 1989 cycles after the last P1 sample
+   [backpressure] P2(2) sample 384: canc_data f7f1ec, expected f801e7
+   [ring] fetch after a core reset 12 ring_clk cycles after a read: status: got 10, expected 00
+   [ring] fetch during a core reset: status: got 30, expected 20
+
+``short`` fails there as well (P2(4) outputs); the other eight runs pass.
+On the current RTL all twelve pass (simulation seconds: workload 3.06,
+freq_1k 3.01, far_offset 3.63, backpressure 2.17, stall 1.07, silent 2.34,
+short 1.48, soft_reset 0.96, wrong_tag 0.66, resets 0.80, ring 1.01,
+phase_noise 1.57).
+
+Measured in ``workload`` (blocks 2 to 24, every block alike): the last
+first-pass sample of block k leaves 2123 cycles after the end of the P1(k)
+forward sweep (its start plus 2048), and ``frm_p2_start`` of P2(k) comes
+1973 cycles after it.
+
+``WAIT_LIMIT`` against a decoder that never answers, at the nominal rate
+with ``SOFT_MARGIN`` 65535, 21 blocks (a hand run of the bench,
+``+test=wait_limit +wait_limit=N``, which design.json does not list):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``WAIT_LIMIT``
+     - pairs held
+     - longest hold (cycles)
+     - ``sts_stall`` cycles
+   * - 100 to 117
+     - 0
+     - 0
+     - 0
+   * - 118
+     - 18
+     - 2
+     - 36
+   * - 255
+     - 19
+     - 1,098
+     - 20,837
+
+P2(0) is held at its start until the writer reaches the limit (934 cycles
+at 117), and with no idle cycle every later pass keeps that lag.
+
+The function checks on the current RTL, ``signoff run signoff/pcc.toml
+--only lock,design,bench,mutants,coverage -j 3`` at ``531b810``: lock,
+design, bench (16 of 16 items, 293 s), coverage (3 of 3, 324 s) and
+mutants (2 of 2, 788 s) pass. The four survivors are those of the
+previous freeze (5, 12, 93, and 107, which was 108 before the draw's
+numbering moved with the RTL change); runs/mutants.rst gives their proofs
+and the runs of them on this RTL.
+
+5 Continuous integration
+========================
+
+``bash .ci/run`` on a clean clone of ``52aa405``, empty HOME, 4 threads,
+beside run 16's detailed routing: 4 passed, 0 failed (sign-off function
+checks 295 s, flow to global placement of outline A 397 s, early sign-off
+96 s and 56 s).
