@@ -92,6 +92,14 @@ was near its launch slack, so the step placed the same 4 cells as before.
      - ``c9ae933``
      - port-register step of section 2; clock tree stage again, earlier
        stages kept by their content stamps
+   * - 03:02
+     - ``52aa405``
+     - bench and documents pulled into the clone while detailed routing
+       ran; no stage reads them
+   * - 04:21
+     - --
+     - outline B's detailed route stopped by hand at its 46th iteration
+       (section 3.1); the make waits for outline A's repair route
 
 Global route (``grt_summary.rpt``, slow corner):
 
@@ -136,6 +144,30 @@ repeaters (``wire5030`` to ``wire5053``) of the electrical repair; the
 antenna repair's new route of one of their nets gives ``wire5047`` 0.62
 pF to drive (7.95 ns). The repair stage after detailed routing works on
 such nets; whether it mends this one is read there.
+
+3.1 Detailed route
+------------------
+
+Outline A's main route ended clean at iteration 16 and its one antenna
+round at iteration 13 (``5_2_route.odb`` at 03:17). Its repair stage
+(``flow/eco.tcl``) started from the extracted routes at setup -2.588 ns,
+2,531 slew and 13 capacitance pins over at ss, removed 117 runs of
+buffers (setup -2.435 ns, TNS -2.667 ns), placed 19 port-register delay
+groups and 20 clock-slew buffers, and left 122 slew and 5 capacitance pins
+over before its route; 6,770 nets were to be routed again. Its repair
+route (``flow/eco_drt.tcl``) started at 03:40.
+
+Outline B's main route came to 18 violations at iteration 21 and to 16
+(13 met1 shorts, 2 met1 spacing, 1 met2 short) at iteration 39, and held them up to
+iteration 46, where it was stopped; each stubborn-tiles iteration took
+about 30 minutes, so the 64 iterations of ``flow/drt.tcl`` would have kept
+it near five hours. The routes of that stage now stop after 30 iterations
+(commit ``993d127``), and its violation rounds and the repair stage's spot
+rounds treat what is left. Outline A's routes ended below 30 iterations,
+so its ``5_2_route.odb`` is what the new script makes; when the make is
+started again at ``993d127``, the drt stamp changes, and outline A's
+products from ``5_2_route.odb`` on are touched after the stamp, in the
+order of the make's rules, so that only outline B's route is redone.
 
 4 Bench
 =======

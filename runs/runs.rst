@@ -626,3 +626,39 @@ uncertainty; a dash means the stage did not produce the figure.
      - 0
      - --
      - ``net9813`` guide 1,725 um (3,878 with jumpers); one address net of ``u_state1`` 5.6 ns; not taken
+   * - 16
+     - closure_run16
+     - ``make signoff`` from a clean clone (``c9ae933``), new RTL freeze ``d443fe2``, global route, outline A
+     - -2.247 (after antenna repair)
+     - -25.728
+     - +0.198 (ss), -0.023 (ff)
+     - 0
+     - --
+     - die 3,487.72 x 2,189.60 um; 82,841 cells after synthesis
+   * - 16
+     - closure_run16
+     - ``make signoff`` from a clean clone (``c9ae933``), global route, outline B
+     - -7.846 (after antenna repair)
+     - -28.570
+     - -0.043 (ss), -0.097 (ff)
+     - 2
+     - --
+     - one antenna-repaired net of a wire-repeater chain into ``u_state1`` drives 0.62 pF
+   * - 16
+     - closure_run16
+     - ``make signoff`` (``c9ae933``), detailed route extracted and repair stage, outline A
+     - -2.588 (extracted route); -2.435 after the buffer runs' removal, estimated
+     - -56.594
+     - -0.120 (ss, extracted route)
+     - --
+     - 0 (router, main route after 16 iterations)
+     - 2,531 slew and 13 capacitance pins on the extracted route, 122 and 5 after repair, estimated; repair route at the session's end
+   * - 16
+     - closure_run16
+     - ``make signoff`` (``c9ae933``), detailed route, outline B
+     - --
+     - --
+     - --
+     - --
+     - 16 (router, iteration 46, stopped)
+     - 18 violations from iteration 21, 16 from 39; routes now stop after 30 iterations (``993d127``)
