@@ -92,11 +92,11 @@ was near its launch slack, so the step placed the same 4 cells as before.
      - ``c9ae933``
      - port-register step of section 2; clock tree stage again, earlier
        stages kept by their content stamps
-   * - 03:02
+   * - 03:13
      - ``52aa405``
      - bench and documents pulled into the clone while detailed routing
        ran; no stage reads them
-   * - 04:21
+   * - 04:20
      - --
      - outline B's detailed route stopped by hand at its 46th iteration
        (section 3.1); the make waits for outline A's repair route
