@@ -9,11 +9,11 @@ Surviving mutants of the function checks
 1 Survivors
 ===========
 
-``signoff run signoff/pcc.toml --only bench,coverage,mutants --out
-build/so_fn -j 4`` passed on the frozen RTL with four surviving mutants,
-which Run 6: both outlines from placement to sign-off (section 5, Bench
-and mutants) judged unobservable at the ports by reading only. They are
-listed in the table below, as the tool reports them.
+``signoff run signoff/pcc.toml`` passed its bench, coverage and mutants
+checks at 531b810, whose rtl/ is that of d443fe2, with four surviving
+mutants. They are listed in the table below, as the tool reports them in
+the run's mutants.csv. The draw's numbering moved with the RTL change, so
+the survivor numbered 108 in the earlier draw is 107 now.
 
 .. list-table::
    :header-rows: 1
@@ -25,35 +25,37 @@ listed in the table below, as the tool reports them.
      - change
    * - 5
      - all
-     - rtl/pcc_sequencer.sv:799
-     - ``u_sequencer.soft_wr_data[25]`` stuck at 1 (flop output)
+     - rtl/pcc_sequencer.sv:864
+     - ``u_sequencer.soft_wr_data[25]`` stuck at 1 (Yosys's ``$dff``, pin
+       Q, bit 25 of 32)
    * - 12
      - all
      - rtl/pcc_smoother.sv:91
-     - ``slot == 2'd2`` inverted as the load condition of
-       ``u_smoother.freq`` only
+     - ``slot == 2'd2`` inverted as the condition of ``if (slot == 2'd2)
+       begin``, in the logic of ``u_smoother.freq``
    * - 93
      - control
      - rtl/pcc_echo_fir.sv:105
-     - ``load_taps`` stuck at 0 in ``load_taps | load_pending``, in the
-       logic of ``u_forward.u_echo_fir.load_now`` only
-   * - 108
+     - ``u_forward.u_echo_fir.load_taps`` stuck at 0 in ``load_taps |
+       load_pending``, in the logic of ``u_forward.u_echo_fir.load_now``
+   * - 107
      - control
-     - rtl/pcc_sequencer.sv:595
-     - write enable of bit 1 of ``desc_tag[3]`` stuck at 0 on second-pass
-       writes (``$bwmux`` select, bit 1 of 8)
+     - rtl/pcc_sequencer.sv:640
+     - bit 0 of ``desc_tag[fw_pass[1:0]] <= p2_tag`` stuck at 0 as the
+       condition of ``desc_tag[fw_pass[1:0]] <= p2_tag``, in the logic of
+       ``u_sequencer.desc_tag`` (Yosys's ``$bwmux``, pin S, bit 1 of 8)
 
 No test at the ports was found for any of them (sections 3.1 to 3.4 give
 the reasons), so each is answered by a proof as far as one was reached.
-The testbench is unchanged.
+This record adds no test to the testbench.
 
 2 Method
 ========
 
-Mutants 12, 93 and 108 are made by ``formal/mutants/mutant_N/run.sh`` as a
+Mutants 12, 93 and 107 are made by ``formal/mutants/mutant_N/run.sh`` as a
 copy of one RTL file under ``build/mutants_work/mutant_N`` with one line
-changed. The same script runs the proofs of its folder from the
-repository's root.
+changed, and the script stops if the copy equals the original. The same
+script runs the proofs of its folder from the repository's root.
 The RTL under rtl/ is not touched. The one-line changes are given in the
 following table.
 
@@ -71,15 +73,15 @@ following table.
        their slot-2 load
    * - 93
      - line 105 becomes ``assign load_now = (1'b0 | load_pending) &
-       ~|stage[PHASES-1:1];``, while line 110 keeps ``load_taps`` in
+       ~|stage[PHASES-1:1];``, while line 115 keeps ``load_taps`` in
        ``load_pending``
-   * - 108
-     - line 595 becomes ``desc_tag[fw_pass[1:0]] <= (fw_pass[1:0] == 2'd3) ?
+   * - 107
+     - line 640 becomes ``desc_tag[fw_pass[1:0]] <= (fw_pass[1:0] == 2'd3) ?
        {desc_tag[3][1], p2_tag[0]} : p2_tag;``
 
-Survivor 108's entry was read from the tool's mutated netlist: the masked
-select bit is the one decoded from ``~fw_pass[1:0] == 0``, that is entry 3,
-bit 1.
+Survivor 107's entry was read from the tool's mutated netlist of that run:
+the masked select bit is the one decoded from ``~fw_pass[1:0] == 0``, that
+is entry 3, bit 1.
 
 Every proof reads the RTL with ``read_slang`` and removes the RTL's own
 assertions. The SBY proofs start with every register at zero and ``rst_n``
@@ -89,6 +91,11 @@ with ``multiclock off``, so the asynchronous resets act as synchronous
 ones. EQY proves each partition by induction from any state in which the
 matched nets agree. The fan-out checks are structural and have no start
 state.
+
+Every run in section 3 is on rtl/ as of d443fe2 and the rest of the tree
+at HEAD, with the proof files as they stand in formal/mutants/. Times are
+wall-clock times on a machine shared with a layout run, at most two proofs
+at a time.
 
 3 Results
 =========
@@ -107,10 +114,11 @@ cone of the flop, aliases included, and checks that it holds no output of
 a change at the ports, so the check covers stuck at 1 and stuck at 0. As a
 control, bit 8 of the same register must reach a port::
 
-    ./formal/mutants/mutant_5/run.sh      (yosys, 486 s, 1 thread)
+    ./formal/mutants/mutant_5/run.sh      (341 s; yosys 333 s, 1 thread)
     select -count @cone                   -> 9 objects.
     select -assert-none @cone o:* %i      passed
     control, bit 8: pcc_top/canc_data, pcc_top/ring_out
+    PASS: no output of pcc_top depends on u_sequencer.soft_wr_data[25]
 
 ``opt`` is left out because it folds the always-zero bits 31:24 into
 constants, and a ``keep`` attribute on ``u_sequencer.soft_wr_data`` holds
@@ -144,15 +152,15 @@ the bit level that no output of ``pcc_subtractor`` depends on
 ``st_rd_data[15:0]``, while bits 31:30 reach its outputs as a control::
 
     eqy -j 1 -f -d build/mutants_work/mutant_12/eqy formal/mutants/mutant_12/mutant_12.eqy
-    Successfully proved equivalence of partition ... (179 partitions)
-    DONE (PASS, rc=0)        194 s, strategy sby, smtbmc yices, depth 8
+    Proved equivalence of partition ... (179 partitions)
+    DONE (PASS, rc=0)        169 s, strategy sby, smtbmc yices, depth 8
 
     sby -f -d build/mutants_work/mutant_12/lower formal/mutants/mutant_12/lower.sby
     failed assertion ... at smoother_miter.sv:74.5-74.46 step 4     (gold_st_wdata == mutant_st_wdata)
     DONE (FAIL, rc=0)                                                 3 s (expect fail)
 
     yosys -q -l build/mutants_work/mutant_12/subtractor_cone.log formal/mutants/mutant_12/subtractor_cone.ys
-    both select -assert checks passed                                34 s
+    both select -assert checks passed                                33 s
 
 **Bank order.** state_order.sby proves the third result on the whole of
 ``pcc_top``. The real sequencer, forward engine, smoother, clock gates and
@@ -230,13 +238,13 @@ The proof assumes the following.
 
 subtractor_reads.sby tries the three subtractor assumptions on the real
 ``pcc_subtractor`` behind its own clock gate, with ``start`` only when it
-is idle. It was run once with a timeout of 900 s, gave no verdict and is
-counted as failed. run.sh runs it only when named (``run.sh
-subtractor``)::
+is idle. run.sh runs it only when named (``run.sh subtractor``). It was
+run with run.sh's command and timeout, gave no verdict and is counted as
+failed::
 
-    timeout 900 sby -f -d build/mutants_work/mutant_12/subtractor_reads formal/mutants/mutant_12/subtractor_reads.sby
-    engine_0: 42 : ... (abc pdr, frame 42)
-    ---- Keyboard interrupt or external termination signal ----   (stopped at 900 s)
+    timeout 1800 sby -f -d build/mutants_work/mutant_12/subtractor_reads formal/mutants/mutant_12/subtractor_reads.sby
+    engine_0: 36 : ... (abc pdr, frame 36)
+    ---- Keyboard interrupt or external termination signal ----   (stopped at 1800 s, rc 124)
 
 **Stale port data.** At the start of a sweep the read port of the bank
 still holds the last word read there, often by the subtractor from a word
@@ -250,26 +258,30 @@ every output is equal, and ``st_wdata[31:16]`` whenever ``st_we`` is
 high. The stale product reaches ``st_wdata[31:16]`` only in the first
 period, whose difference is forced to zero and which writes nothing. Both
 copies are read in one ``read_slang`` call from copies of the two files
-with line 5 renamed, as for survivor 93.
+with line 5 renamed, as for survivor 93. smoother_stale.sby hides the name
+of the multiplier's ``p_early`` output, which the smoother leaves
+unconnected. The name changes only the order of the SMT model's
+definitions, but with it kept the prove task gave no induction verdict
+within its 1800 s on this RTL.
 
 run.sh runs all of it, each SBY task with a timeout of 1800 s::
 
-    ./formal/mutants/mutant_12/run.sh                                  (869 s in all)
+    ./formal/mutants/mutant_12/run.sh                                  (600 s in all, rc 0)
     smoother_stale.sby prove          smtbmc yices, k-induction depth 8
-      successful proof by k-induction.   DONE (PASS, rc=0)            419 s
+      successful proof by k-induction.   DONE (PASS, rc=0)            246 s
     smoother_stale.sby stale_control  port also stale in slot 2 of the second period, bmc depth 24
       failed assertion ... smoother_stale.sv:104 step 13  (st_wdata[31:16] when st_we)
-      DONE (FAIL, rc=0)                                                  6 s (expect fail)
+      DONE (FAIL, rc=0)                                                  3 s (expect fail)
     state_order.sby prove             smtbmc yices, k-induction depth 4
-      successful proof by k-induction.   DONE (PASS, rc=0)             25 s
-    state_order.sby cover             bmc depth 80                     DONE (PASS, rc=0)     115 s
+      successful proof by k-induction.   DONE (PASS, rc=0)             19 s
+    state_order.sby cover             bmc depth 80                     DONE (PASS, rc=0)      77 s
       reached cover ... step 17   fourth request of the first pass
       reached cover ... step 55   first Kalman write of word 1, bank 0
     state_order.sby read_control      adds assert (!sm_read_here)
-      returned FAIL for induction        DONE (UNKNOWN, rc=0)           32 s (expect unknown)
+      returned FAIL for induction        DONE (UNKNOWN, rc=0)           19 s (expect unknown)
     state_order.sby forward_control   forward writes do not clear smoother_last
       failed assertion ... state_order.sv:279 (main invariant)
-      returned FAIL for induction        DONE (UNKNOWN, rc=0)           34 s (expect unknown)
+      returned FAIL for induction        DONE (UNKNOWN, rc=0)           20 s (expect unknown)
 
 The controls show that the invariants still allow the smoother to read
 the watched word, and that the proof needs the forward writes. The cover
@@ -291,7 +303,7 @@ cycles do not reach its write-back.
 **Proved** at the block level, from reset and under the assumptions in
 the table: the mutated ``pcc_top`` equals the original at every port.
 The three subtractor assumptions rest on reading (their PDR run stopped
-at 900 s without a verdict), and the step from the three SBY results to
+at 1800 s without a verdict), and the step from the three SBY results to
 the ports is the argument of the last paragraph, not a single run.
 
 3.3 Survivor 93, echo-filter tap load
@@ -314,27 +326,25 @@ The proof has two parts. strobe.sby proves on the original sequencer that
 
     sby -f -d build/mutants_work/mutant_93/strobe formal/mutants/mutant_93/strobe.sby
     engine_0 (smtbmc yices) returned pass for induction
-    successful proof by k-induction.   DONE (PASS, rc=0)
+    successful proof by k-induction.   DONE (PASS, rc=0)     1 s
 
 The filter part compares the original and the mutated ``pcc_echo_fir``
 (``LANES`` = 1, as in ``pcc_forward``) for ``r_valid`` in every cycle and
 ``r_data`` when ``r_valid`` is high. The first miter, mutant_93.sby with
-fir_miter.sv, keeps the real multipliers and reached no verdict::
+fir_miter.sv, keeps the real multipliers and reached no verdict. It was
+run with ``run.sh prove bounded``. The bounded task was stopped at its
+start, so it was not run on this RTL::
 
-    sby -f -d build/mutants_work/mutant_93/fir_prove formal/mutants/mutant_93/mutant_93.sby prove
-    engine_0: 9 : 0 67 4 21 11 2 2 2 1 5323 ~15414 ...
+    timeout 1300 sby -f -d build/mutants_work/mutant_93/fir_prove formal/mutants/mutant_93/mutant_93.sby prove
+    engine_0: 9 : 0 62 4 21 5 2 2 1 1 5790 ~19152 ...
     ---- Keyboard interrupt or external termination signal ----   (timeout 1300 s, abc pdr in frame 9)
+    fir_prove: no verdict
 
-    sby -f -d build/mutants_work/mutant_93/fir_bounded formal/mutants/mutant_93/mutant_93.sby bounded
-    Checking assertions in step 10..
-    waiting for solver (15 minutes)
-    ---- Keyboard interrupt or external termination signal ----   (stopped at 1300 s, in step 10)
-
-Step 10 is the first cycle in which ``r_valid`` can rise after a load. In
-the opposite phase the copies form the same tap and sample products in
-other cycles (the mutant's first multiplier cycle forms the product of the
-original's fourth) and add them in another order, and neither engine
-relates two multipliers with equal operands in different cycles.
+In the opposite phase the copies form the same tap and sample products
+in other cycles (the mutant's first multiplier cycle forms the product of
+the original's fourth) and add them in another order, and neither engine
+relates two multipliers with equal operands in different cycles. The
+first cycle in which ``r_valid`` can rise after a load is step 10.
 
 fir_free.sby therefore replaces every ``pcc_booth_mult`` in both copies
 with mult_free.sv. Its product is a free input of the miter
@@ -370,7 +380,7 @@ The miter assumes the following about the filter's inputs.
    * - no ``x_valid & ~x_hist`` in a ``load_taps`` cycle
      - strobe.sby, proved
    * - ``x_valid`` at least 4 cycles apart
-     - assertion in ``pcc_kalman_fwd`` (line 973), not proved here
+     - assertion in ``pcc_kalman_fwd`` (line 986), not proved here
    * - ``taps_in`` held, and ``load_taps`` low, in the cycle after
        ``load_taps``
      - reading of ``pcc_forward`` (``h_p2_used`` takes ``h_refined`` on
@@ -390,11 +400,11 @@ opposite phase (halves swapped, ``flip`` inverted, ``load_pending``
 equal). run.sh runs the proof, a cover task and two controls with one
 assumption dropped, each with a timeout of 1800 s::
 
-    ./formal/mutants/mutant_93/run.sh                            (38 s in all)
+    ./formal/mutants/mutant_93/run.sh                            (47 s in all, rc 0)
     fir_free.sby prove        smtbmc yices, depth 10
       engine_0 (smtbmc yices) returned pass for basecase
       engine_0 (smtbmc yices) returned pass for induction
-      successful proof by k-induction.   DONE (PASS, rc=0)       32 s
+      successful proof by k-induction.   DONE (PASS, rc=0)       40 s
     fir_free.sby cover        smtbmc yices, depth 24             DONE (PASS, rc=0)
       reached cover ... step 10   r_valid, sample multiplied in opposite phase
       reached cover ... step 8    r_valid low, r_data apart
@@ -408,15 +418,12 @@ The controls run without the helper assertions. Both fail on the
 exclusion is needed. The any_strobe trace has ``load_taps`` with a sample
 strobe in step 1, the case that strobe.sby rules out.
 
-The same proof with ``smtbmc z3`` in place of yices was run once from a
-copy of fir_free.sby with only the engine line changed. It is not part of
-run.sh and gave no verdict::
+The same proof with ``smtbmc z3`` in place of yices, from a copy of
+fir_free.sby with only the engine line changed, is not part of run.sh and
+was not run on this RTL::
 
     sed 's/^smtbmc yices$/smtbmc z3/' formal/mutants/mutant_93/fir_free.sby > build/mutants_work/mutant_93/fir_free_z3.sby
     timeout 1800 sby -f -d build/mutants_work/mutant_93/fir_free_z3_prove build/mutants_work/mutant_93/fir_free_z3.sby prove
-    engine_0.basecase: Status returned by engine for basecase: pass     (474 s)
-    engine_0.induction: Trying induction in step 0..
-    (timeout 1800 s, rc 124)
 
 **Proved** at the filter level, from reset and under the assumptions in
 the table: the mutated ``pcc_echo_fir`` gives the same ``r_valid`` in
@@ -428,7 +435,7 @@ reading arguments. The strobe spacing rests on an RTL assertion of
 multipliers, stays undecided (counted as failed) and runs only when
 named (``run.sh prove bounded``).
 
-3.4 Survivor 108, descriptor tag entry 3
+3.4 Survivor 107, descriptor tag entry 3
 ----------------------------------------
 
 Passes run in the order P1(0), P1(1), P2(0), P1(2), P2(1) and so on, so a
@@ -441,35 +448,36 @@ equals the original at every port in every cycle.
 
 seq_parity.sv is bound into the original sequencer and asserts that this
 state is unreachable, with four helper assertions on the pass order that
-make it 1-inductive (all proved as well)::
+make it 1-inductive (all proved as well). The second pass's launch
+condition and its soft wait decide when a pass starts, not the order of
+passes::
 
-    ./formal/mutants/mutant_108/run.sh
+    ./formal/mutants/mutant_107/run.sh                       (1 s in all, rc 0)
     engine_0 (smtbmc yices) returned pass for basecase
     engine_0 (smtbmc yices) returned pass for induction
     successful proof by k-induction.   DONE (PASS, rc=0)     1 s
 
-The same run on a scratch copy with entry 2 in place of entry 3
-(build/mutants_work/sanity108) fails in induction, as it should, because
-second passes do write entry 2.
+The same run on a scratch copy of seq_parity.sv with entry 2 in place of
+entry 3, outside the repository, fails in induction (DONE (UNKNOWN, rc=4)),
+as it should, because second passes do write entry 2.
 
 **Proved** at the sequencer level, from reset and under any inputs: the
 mutated sequencer equals the original at every port. A direct miter of the
-two sequencers under ``abc pdr`` was stopped after 33 minutes with no
-verdict (frame 285) and is not kept.
+two sequencers is not kept and was not run on this RTL.
 
 4 Summary
 =========
 
-The table below gives the state of each survivor before and after this
-work.
+The table below gives the state of each survivor without and with the
+proofs.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 25 65
 
    * - survivor
-     - before
-     - after
+     - without the proofs
+     - with the proofs
    * - 5
      - reading only
      - proved: no path to any port of ``pcc_top``
@@ -477,47 +485,45 @@ work.
      - reading only
      - proved equal at the ports of ``pcc_top``, under three assumptions
        on the subtractor taken from reading (their PDR run undecided at
-       900 s)
+       1800 s)
    * - 93
      - reading only
      - proved equal at the filter's ports for any product function, under
        the strobe exclusion (proved) and three input assumptions taken
        from reading and an RTL assertion; the miter with real multipliers
        undecided
-   * - 108
+   * - 107
      - reading only
      - proved: the mutated sequencer equals the original at its ports
 
 5 Not run or not proved
 =======================
 
-The testbench is unchanged, so neither ``signoff run ... --only
-bench,coverage`` nor the mutants check was run again. The tool will still
-report the four survivors, because its own proofs do not use the results
-above.
+The tool reports the four survivors at 531b810, and will go on reporting
+them, because its own proofs do not use the results above. The sign-off
+checks were not run again for this record.
 
-Two survivors are closed by proof (5 and 108). Survivor 93 is proved at
+Two survivors are closed by proof (5 and 107). Survivor 93 is proved at
 the filter level under input assumptions of which only the strobe
 exclusion is proved. Survivor 12 is proved at the block level under three
 assumptions on the subtractor that rest on reading. The open steps are
 named in sections 3.2 and 3.3. The following were not done:
 
 - a proof of the three subtractor assumptions of section 3.2
-  (subtractor_reads.sby, ``abc pdr`` stopped at 900 s in frame 42 without
+  (subtractor_reads.sby, ``abc pdr`` stopped at 1800 s in frame 36 without
   a verdict, counted as failed), and a trace from reset that reaches a
   smoother sweep, which is beyond the depth of the cover run
 - a filter-level proof for survivor 93 with the real multipliers
-  (``abc pdr`` and the bounded ``smtbmc yices`` run each stopped at 1300 s
-  without a verdict), and proofs of the ``taps_in`` hold, the gap between
-  ``load_taps`` pulses and the strobe spacing that the free-product proof
-  assumes
-- a full miter of the two sequencers for survivor 108 (``abc pdr`` stopped
-  after 33 minutes), which the reachability proof of section 3.4 replaces
+  (``abc pdr`` stopped at 1300 s without a verdict; the bounded
+  ``smtbmc yices`` task not run on this RTL), and proofs of the
+  ``taps_in`` hold, the gap between ``load_taps`` pulses and the strobe
+  spacing that the free-product proof assumes
+- a full miter of the two sequencers for survivor 107, which the
+  reachability proof of section 3.4 replaces
 - an EQY or SBY run for survivor 5, whose proof is the Yosys fan-out check
   of section 3.1
 - ``abc pdr`` with ``aigsmt z3`` on the filter, since the free-product
-  proof decided, and a verdict from ``smtbmc z3`` on the free-product
-  miter (induction stopped at 1800 s, counted as failed; the yices run
-  decides)
-- the optional ``signoff run ... --only mutants`` check, which takes more
-  than 15 minutes and cannot change with the testbench unchanged
+  proof decided, and the ``smtbmc z3`` copy of the free-product miter
+  (the yices run decides)
+- a new run of the sign-off mutants check, whose survivors are those of
+  section 1

@@ -25,7 +25,7 @@ module seq_parity (
     end
   end
 
-  // the only state in which mutant 108 acts
+  // the only state in which mutant 107 acts
   always_comb begin
     assert (!(fw_launch && next_second && fw_pass[1:0] == 2'd3));
   end
