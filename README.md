@@ -64,8 +64,11 @@ Closed:
 - self-checking testbench: 12 of 12 runs pass on the RTL, and coverage
   and mutants pass (`signoff run --only lock,design,bench,mutants,coverage`
   at `531b810`; runs/closure_run16.rst, section 4)
-- surviving mutants of the previous freeze settled by proofs
-  (runs/mutants.rst, with the assumptions of each proof)
+- the four surviving mutants (5, 12, 93, 107) settled by proofs run on
+  the current RTL: 5 reaches no output, 107 never acts, 93 at the filter
+  level with free products, 12 for the state-bank order
+  (runs/mutants.rst, with the assumptions of each proof and the tasks
+  left undecided)
 - at the previous freeze (run 15): DRC, LVS, equivalence, gatesim,
   antenna, routing, IR, power, placement and hold on both outlines, the
   clocks check on outline B, the own checks and the hand-off views
@@ -101,8 +104,8 @@ Continuous integration (`bash .ci/run`) passed on a clean clone of commit
 `52aa405` with an empty HOME and 4 threads, beside run 16's detailed
 routing: 4 passed, 0 failed (sign-off function checks 295 s, flow to
 global placement 397 s, early sign-off 96 s and 56 s; 844 s of steps).
-The later commits change only the README, the run records and the mutant
-proofs, which CI does not run.
+The later commits change the README, the run records, the mutant proofs
+and the detailed-route stage (`993d127`), none of which CI runs.
 
 ## Targets and results
 
