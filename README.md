@@ -120,9 +120,9 @@ of the current RTL (`d443fe2`).
 | hold, every corner | >= 0 | A: +0.077 (ss), +0.047 (tt), +0.026 ns (ff); B: +0.131, +0.071, +0.032 ns | run 15 |
 | sustained throughput | <= 8.0 cycles per sample | 8.000 | bench `workload` |
 | decoder within half a block period, every symbol used | no `sts_late`; at 10 Msps every pair accepted in the cycle after its valids rise | last symbol 2040 cycles after the last first-pass sample at 10 Msps: no `sts_late`, no pair held; 1989 cycles at peak input: no `sts_late`, 8.000 cycles per sample | bench `phase_noise`, `backpressure` |
-| starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% | floorplan, run 15 |
-| die area, outline A / B | 7,560,000 to 7,715,000 / 6,935,000 to 7,075,000 um2 | 7,635,704 / 7,004,180 um2 | run 15 |
-| outline aspect, long side south | near 1.6:1 | 3487 x 2190 um (1.59) | run 15 |
+| starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% | floorplan, run 16 (current freeze) |
+| die area, outline A / B | 7,560,000 to 7,715,000 / 6,935,000 to 7,075,000 um2 | 7,636,712 / 7,004,180 um2 (3487.72 x 2189.60, 3198.84 x 2189.60 um) | floorplan, run 16 (current freeze) |
+| outline aspect, long side south | near 1.6:1 | 3488 x 2190 um (1.59) | floorplan, run 16 (current freeze) |
 | pins: south, west, north unchanged in outline B | no pin moved | 154 pins in each, none moved, east order kept | run 15 (own checks) |
 | scan chains | 8, chain 7 on `ring_clk` | 5 x 1492 + 2 x 1493 + 55, all shift on both final netlists | run 15 (own checks) |
 | static IR drop per rail | <= 3% | A and B: 0.068% (signoff ir) | run 15 |
@@ -131,7 +131,7 @@ of the current RTL (`d443fe2`).
 | clock checks (port skew 0.5 ns, clock slew 150 ps) | met | A: port skew 0.679 ns (missed), clock slew 129 ps; B: 0.388 ns, 148 ps | run 15 |
 | power at the workload's activity | reported | A: 164.11 mW; B: 163.54 mW (signoff power, 4 mW per macro) | run 15 |
 | signals on met1 to met4 | met5 kept free | signoff routing passes | run 15 |
-| cells | 83,000 planned | 82,798 synthesized | run 14 freeze |
+| cells | 83,000 planned | 82,841 synthesized | run 16 (current freeze) |
 
 ## Layout of the repository
 
