@@ -265,3 +265,7 @@ and the runs of them on this RTL.
 beside run 16's detailed routing: 4 passed, 0 failed (sign-off function
 checks 295 s, flow to global placement of outline A 397 s, early sign-off
 96 s and 56 s).
+
+On ``f77304a``, beside outline A's repair route, the same: 4 passed, 0
+failed (function checks 308 s, flow to global placement 550 s, early
+sign-off 138 s and 67 s).

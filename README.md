@@ -101,11 +101,10 @@ runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`52aa405` with an empty HOME and 4 threads, beside run 16's detailed
-routing: 4 passed, 0 failed (sign-off function checks 295 s, flow to
-global placement 397 s, early sign-off 96 s and 56 s; 844 s of steps).
-The later commits change the README, the run records, the mutant proofs
-and the detailed-route stage (`993d127`), none of which CI runs.
+`f77304a` with an empty HOME and 4 threads, beside run 16's repair route:
+4 passed, 0 failed (sign-off function checks 308 s, flow to global
+placement 550 s, early sign-off 138 s and 67 s; 1,063 s of steps). The
+later commits change only the README.
 
 ## Targets and results
 
