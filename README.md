@@ -104,7 +104,7 @@ Continuous integration (`bash .ci/run`) passed on a clean clone of commit
 `f77304a` with an empty HOME and 4 threads, beside run 16's repair route:
 4 passed, 0 failed (sign-off function checks 308 s, flow to global
 placement 550 s, early sign-off 138 s and 67 s; 1,063 s of steps). The
-later commits change only the README.
+later commits change only the README and the run 16 record.
 
 ## Targets and results
 
