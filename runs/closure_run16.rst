@@ -100,6 +100,9 @@ was near its launch slack, so the step placed the same 4 cells as before.
      - --
      - outline B's detailed route stopped by hand at its 46th iteration
        (section 3.1); the make waits for outline A's repair route
+   * - 04:52
+     - ``bf804fc``
+     - outline B's detailed route started by hand, 30 iterations
 
 Global route (``grt_summary.rpt``, slow corner):
 
@@ -164,10 +167,16 @@ about 30 minutes, so the 64 iterations of ``flow/drt.tcl`` would have kept
 it near five hours. The routes of that stage now stop after 30 iterations
 (commit ``993d127``), and its violation rounds and the repair stage's spot
 rounds treat what is left. Outline A's routes ended below 30 iterations,
-so its ``5_2_route.odb`` is what the new script makes; when the make is
-started again at ``993d127``, the drt stamp changes, and outline A's
-products from ``5_2_route.odb`` on are touched after the stamp, in the
-order of the make's rules, so that only outline B's route is redone.
+so its ``5_2_route.odb`` is what the new script makes. At 04:52 the clone
+was brought to ``bf804fc`` (the make had stopped starting recipes after
+outline B's failure and waited for outline A's repair route) and outline
+B's detailed route was started by hand with the make's own command, on 30
+iterations, its log in ``logs/drt_b.log`` (the stopped route's log is kept
+as ``logs/drt_b_iter64_stopped.log``). When the make is started again, the
+drt stamp is refreshed first (``make build/pcc/stamps/drt.sha``), and
+the products from ``5_2_route.odb`` on that were made since are touched
+after it, in the order of the make's rules: outline A's, and outline B's
+route if its hand run ended with status 0 (``drt_b.rc`` beside the clone).
 
 4 Bench
 =======
