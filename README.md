@@ -38,8 +38,9 @@ Run 16 (runs/closure_run16.rst) lays out this freeze with `make -j2
 THREADS=7 signoff` from a clean clone on an empty build folder. It has not
 finished: outline A was in its repair route, and outline B's detailed
 route was running again, by hand with the make's command, under the
-30-iteration bound of commit `993d127` (record, section 3). No routed layout, sign-off, own check or hand-off
-view of the current RTL exists yet.
+30-iteration bound of commit `993d127` (record, section 3). No routed
+layout, sign-off, own check or hand-off view of the current RTL exists
+yet.
 
 The latest whole sign-off is run 15 (runs/closure_run15.rst), at the
 previous freeze `7e231d7`, `signoff run --record` on each level:
