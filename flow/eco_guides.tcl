@@ -18,6 +18,13 @@
 # (one between two new buffers) gets the rectangle round its pins' gcells on
 # met1 to met3. The detailed router found a route inside the ancestors'
 # guides before the repair, and a repair cell sits on or beside its net.
+# A stub or a pins' rectangle that reaches over an SRAM is no route: the
+# macros block met1 to met4, and signals stay off met5. Such a net keeps
+# the incremental route's guides, which go round the macro. In run 16's
+# outline A, six nets of the long-net repair with buffers on either side of
+# u_state1 or u_ref2 got guides straight across it, on met1 to met3, and
+# the repair route kept 84 met1 and met2 shorts with the macros from its
+# 30th iteration on.
 
 # Guides of every signal net as the database holds them: name to a list of
 # {layer via_layer x0 y0 x1 y1 congested}
@@ -71,6 +78,37 @@ proc gcell_at {grid x y} {
   return [list $gx $gy [expr {$gx + $px}] [expr {$gy + $py}]]
 }
 
+# Boxes of the macros, each less two gcells on every side, so that a guide
+# in the gcells along a macro's edge, where its pins are, does not count as
+# reaching over it
+proc macro_boxes {block grid} {
+  lassign $grid ox px oy py
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] + 2 * $px}]
+    set y0 [expr {[$box yMin] + 2 * $py}]
+    set x1 [expr {[$box xMax] - 2 * $px}]
+    set y1 [expr {[$box yMax] - 2 * $py}]
+    if {$x0 < $x1 && $y0 < $y1} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  return $boxes
+}
+
+proc over_macro {box macros} {
+  foreach macro $macros {
+    if {[boxes_overlap $box $macro]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc boxes_overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -94,8 +132,10 @@ proc net_pin_points {net} {
 }
 
 # Guides for a changed net from its ancestors' guides, with stubs to the
-# pins outside them. Returns the guide list and the number of stubs.
-proc ancestor_guides {net saved owners grid} {
+# pins outside them. Returns the guide list and the number of stubs; -1
+# for a net without ancestors, -2 (and no guides) where a stub or the
+# pins' rectangle would reach over a macro.
+proc ancestor_guides {net saved owners grid macros} {
   set tech [ord::get_db_tech]
   set layers {}
   foreach name {li1 met1 met2 met3 met4} {
@@ -147,6 +187,9 @@ proc ancestor_guides {net saved owners grid} {
         set box [list [expr {min($x0, $cx0)}] [expr {min($y0, $cy0)}] \
                       [expr {max($x1, $cx1)}] [expr {max($y1, $cy1)}]]
       }
+    }
+    if {$box ne "" && [over_macro $box $macros]} {
+      return [list {} -2]
     }
     if {$box ne ""} {
       dict set guides [list $met1 $met2 {*}$box] 0
@@ -203,6 +246,9 @@ proc ancestor_guides {net saved owners grid} {
     lassign $target tx0 ty0 tx1 ty1
     set stub [list [expr {min($cx0, $tx0)}] [expr {min($cy0, $ty0)}] \
                    [expr {max($cx1, $tx1)}] [expr {max($cy1, $ty1)}]]
+    if {[over_macro $stub $macros]} {
+      return [list {} -2]
+    }
     dict set guides [list $li1 $met1 {*}$cell] 0
     set top [expr {max(2, [dict get $level [$layer getName]])}]
     set stack [lrange $layers 1 $top]
@@ -249,7 +295,8 @@ proc replace_guides {net guides} {
 
 # After the incremental global route: every changed net whose new guides
 # reach more than 1.25 times as far as its ancestor guides, plus two gcells,
-# takes the ancestor guides instead. Returns {replaced kept stubs orphans}.
+# takes the ancestor guides instead, unless they would reach over a macro.
+# Returns {replaced kept stubs orphans over_macro}.
 # The first start with these guides (run 12) replaced only what reached
 # over twice as far plus 100 um, which left short nets free to grow by
 # 100 um: on outline B the net from _086917_ to a resized and moved
@@ -257,10 +304,12 @@ proc replace_guides {net guides} {
 # and the Kalman filter's state write data from -0.603 to -1.240 ns.
 proc ancestor_guides_for_detours {block changed saved owners} {
   set grid [gcell_pitch $block]
+  set macros [macro_boxes $block $grid]
   set replaced 0
   set kept 0
   set stubs 0
   set orphans 0
+  set crossing 0
   foreach name [dict keys $changed] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -269,7 +318,11 @@ proc ancestor_guides_for_detours {block changed saved owners} {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
-    lassign [ancestor_guides $net $saved $owners $grid] guides added
+    lassign [ancestor_guides $net $saved $owners $grid $macros] guides added
+    if {$added == -2} {
+      incr crossing
+      continue
+    }
     set current [net_guide_list $net]
     if {[llength $current] > 0
         && [guide_extent $current] <= 1.25 * [guide_extent $guides] + 2 * [lindex $grid 1]} {
@@ -284,5 +337,5 @@ proc ancestor_guides_for_detours {block changed saved owners} {
       incr stubs $added
     }
   }
-  return [list $replaced $kept $stubs $orphans]
+  return [list $replaced $kept $stubs $orphans $crossing]
 }
