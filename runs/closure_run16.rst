@@ -102,7 +102,25 @@ was near its launch slack, so the step placed the same 4 cells as before.
        (section 3.1); the make waits for outline A's repair route
    * - 04:52
      - ``bf804fc``
-     - outline B's detailed route started by hand, 30 iterations
+     - outline B's detailed route started by hand, 30 iterations; both
+       routes were lost with their session before they ended
+   * - 05:22
+     - ``bf804fc``
+     - ``make -j2 THREADS=7 signoff`` again: drt stamp refreshed, outline
+       A's products from ``5_2_route.odb`` to ``5_3_eco_grt.odb`` touched
+       (section 3.1); outline A's repair route and outline B's detailed
+       route from their saved inputs
+   * - 07:20
+     - --
+     - outline A's repair route stopped by hand: 84 shorts with two SRAMs
+       (section 3.2)
+   * - 07:21
+     - ``9e81675``
+     - repair-stage guides kept off the macros (section 3.2); stamps
+       refreshed, outline A's ``5_2_route.odb`` and its extraction touched,
+       ``make THREADS=7 gds-a`` beside the first make, which waits for
+       outline B's detailed route; a watcher starts ``make THREADS=7
+       gds-b`` when that make ends
 
 Global route (``grt_summary.rpt``, slow corner):
 
@@ -177,6 +195,43 @@ drt stamp is refreshed first (``make build/pcc/stamps/drt.sha``), and
 the products from ``5_2_route.odb`` on that were made since are touched
 after it, in the order of the make's rules: outline A's, and outline B's
 route if its hand run ended with status 0 (``drt_b.rc`` beside the clone).
+
+3.2 Repair route of outline A: guides across the SRAMs
+-----------------------------------------------------
+
+Outline A's repair route (``flow/eco_drt.tcl``, 6,770 nets) went from
+27,205 violations at its first iteration to 84 at its 40th (1 h 40 min).
+All 84 were shorts on met1 (58) and met2 (26) with two macros,
+``u_state1`` (69) and ``u_frame_banks.u_ref2`` (15), on six nets:
+
+- ``net12485``, ``net12488``, ``net12490``, ``net12604`` and ``net12625``,
+  each between two wire repeaters of the repair stage's long-net repair,
+  one south of ``u_state1`` (three nets, y 764 to 767 um) or west of it
+  (two, x 2317 um) and one north of it (y 1229 to 1232 um); none had an
+  ancestor net, and each was given the rectangle
+  round its pins' gcells on met1 to met3, straight across the macro;
+- ``u_frame_banks.sb_zero_stage2``, from its register south of ``u_ref2``
+  to a new ``clkbuf_16`` north of it, whose stub to the nearest ancestor
+  guide crossed the macro on met1 and met2.
+
+The macros block met1 to met4 and signals stay off met5, so no route
+exists inside such guides. The first spot round found no cell under the
+markers to move (they lie over the macros) and routed again with the same
+shorts; the stage was stopped there. Since commit ``9e81675`` a changed net
+whose stub or pins' rectangle would reach over a macro (the macro's box
+less two gcells on each side) keeps the incremental global route's guides,
+which go round it (``flow/eco_guides.tcl``). The drt stage reads the same
+file but calls none of the changed procedures, so outline A's
+``5_2_route.odb`` and its extraction were touched after the stamp rather
+than made again. The stopped stage's log and marker report are kept as
+``logs/eco_drt_a_stopped_macro_shorts.log`` and
+``a/eco_violations_run16_stopped.rpt``.
+
+Outline B's detailed route ended its 30 iterations with 18 violations (17
+on met1, one on met2), all within 13 x 32 um at x 2305 to 2318 um, y 802
+to 834 um, at the west edge of ``u_state1``, among nets of its write data
+(``u_state1.wdata0[12]``, ``[16]``) and their neighbours. Its first
+antenna round had 62 nets to mend.
 
 4 Bench
 =======
