@@ -457,8 +457,8 @@ global_connect
 # took run 10's outline B from -13.06 to -9.17 ns, and left 168 nets whose
 # pins the repair had moved or added on their detours (run 11).
 lassign [ancestor_guides_for_detours $block $changed $saved_guides $pin_owner] \
-  replaced kept stubs orphans crossing
-note [format "  guides over 1.25 times their ancestors' extent: %d nets given the ancestors' guides (%d stubs to pins outside them, %d nets without ancestors on their pins' rectangle), %d kept the incremental route's, %d kept them where a stub or rectangle would reach over a macro" \
-  $replaced $stubs $orphans $kept $crossing]
+  replaced kept stubs orphans crossing unjoined
+note [format "  guides over 1.25 times their ancestors' extent: %d nets given the ancestors' guides (%d stubs to pins outside them, %d nets without ancestors on their pins' rectangle), %d kept the incremental route's, %d kept them where a stub or rectangle would reach over a macro, %d where the ancestors' guides would leave a pin unjoined" \
+  $replaced $stubs $orphans $kept $crossing $unjoined]
 write_guides $out_dir/eco_route.guide
 write_db $out_dir/5_3_eco_grt.odb

@@ -115,6 +115,16 @@ proc boxes_overlap {a b} {
   return [expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}]
 }
 
+# Box of every pin of a net: list of {x0 y0 x1 y1}
+proc net_pin_boxes {net} {
+  set boxes {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
 # Centre of every pin of a net: list of {x y}
 proc net_pin_points {net} {
   set points {}
@@ -293,10 +303,105 @@ proc replace_guides {net guides} {
   }
 }
 
+# Whether the guides join every pin of a net: each pin's box, widened by
+# the given margin, meets a guide (the router joins a pin to a guide up to
+# a gcell away), and those guides are one connected set, where two guides connect
+# if they touch on one layer or overlap on adjacent layers. In run 16's
+# outline B the ancestors' guides of u_state1.wdata0[25] (taken from the
+# routed database after its antenna rounds) left its driver's gcells three
+# gcells away from the rest, and the repair route stopped at once with
+# DRT-0218 (guide not connected to design).
+proc guides_join_pins {guides pins margin} {
+  set count [llength $guides]
+  set boxes {}
+  foreach guide $guides {
+    lassign $guide layer via x0 y0 x1 y1
+    lappend boxes [list [$layer getRoutingLevel] $x0 $y0 $x1 $y1]
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] li ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] lj bx0 by0 bx1 by1
+      if {$li == $lj} {
+        set joined [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+      } elseif {abs($li - $lj) == 1} {
+        set joined [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+      } else {
+        set joined 0
+      }
+      if {$joined} {
+        set a $i
+        while {$parent($a) != $a} { set a $parent($a) }
+        set b $j
+        while {$parent($b) != $b} { set b $parent($b) }
+        set parent($a) $b
+      }
+    }
+  }
+  set roots {}
+  foreach pin $pins {
+    lassign $pin px0 py0 px1 py1
+    set px0 [expr {$px0 - $margin}]
+    set py0 [expr {$py0 - $margin}]
+    set px1 [expr {$px1 + $margin}]
+    set py1 [expr {$py1 + $margin}]
+    set found 0
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $boxes $i] level x0 y0 x1 y1
+      if {$px0 <= $x1 && $x0 <= $px1 && $py0 <= $y1 && $y0 <= $py1} {
+        set a $i
+        while {$parent($a) != $a} { set a $parent($a) }
+        if {$a ni $roots} {
+          lappend roots $a
+        }
+        set found 1
+      }
+    }
+    if {!$found} {
+      return 0
+    }
+  }
+  # Every pin's guides in one set: some set holds a guide of every pin
+  foreach root $roots {
+    set all 1
+    foreach pin $pins {
+      lassign $pin px0 py0 px1 py1
+      set px0 [expr {$px0 - $margin}]
+      set py0 [expr {$py0 - $margin}]
+      set px1 [expr {$px1 + $margin}]
+      set py1 [expr {$py1 + $margin}]
+      set here 0
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $boxes $i] level x0 y0 x1 y1
+        if {$px0 <= $x1 && $x0 <= $px1 && $py0 <= $y1 && $y0 <= $py1} {
+          set a $i
+          while {$parent($a) != $a} { set a $parent($a) }
+          if {$a == $root} {
+            set here 1
+            break
+          }
+        }
+      }
+      if {!$here} {
+        set all 0
+        break
+      }
+    }
+    if {$all} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # After the incremental global route: every changed net whose new guides
 # reach more than 1.25 times as far as its ancestor guides, plus two gcells,
-# takes the ancestor guides instead, unless they would reach over a macro.
-# Returns {replaced kept stubs orphans over_macro}.
+# takes the ancestor guides instead, unless they would reach over a macro
+# or leave a pin unjoined. Returns {replaced kept stubs orphans over_macro
+# unjoined}.
 # The first start with these guides (run 12) replaced only what reached
 # over twice as far plus 100 um, which left short nets free to grow by
 # 100 um: on outline B the net from _086917_ to a resized and moved
@@ -310,6 +415,7 @@ proc ancestor_guides_for_detours {block changed saved owners} {
   set stubs 0
   set orphans 0
   set crossing 0
+  set unjoined 0
   foreach name [dict keys $changed] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -329,6 +435,10 @@ proc ancestor_guides_for_detours {block changed saved owners} {
       incr kept
       continue
     }
+    if {![guides_join_pins $guides [net_pin_boxes $net] [lindex $grid 1]]} {
+      incr unjoined
+      continue
+    }
     replace_guides $net $guides
     incr replaced
     if {$added < 0} {
@@ -337,5 +447,5 @@ proc ancestor_guides_for_detours {block changed saved owners} {
       incr stubs $added
     }
   }
-  return [list $replaced $kept $stubs $orphans $crossing]
+  return [list $replaced $kept $stubs $orphans $crossing $unjoined]
 }
