@@ -121,6 +121,17 @@ was near its launch slack, so the step placed the same 4 cells as before.
        ``make THREADS=7 gds-a`` beside the first make, which waits for
        outline B's detailed route; a watcher starts ``make THREADS=7
        gds-b`` when that make ends
+   * - 08:39
+     - ``9e81675``
+     - outline B's detailed route ended; its ``5_2_route.odb`` touched
+       after the refreshed drt stamp, ``make THREADS=7 gds-b``: extraction
+       and repair stage, then the repair route stopped at once with
+       DRT-0218 (section 3.2)
+   * - 09:02
+     - ``28b1257``
+     - ancestors' guides that leave a pin unjoined are not used (section
+       3.2); stamps refreshed, outline B's ``5_2_route.odb`` and its
+       extraction touched, ``make THREADS=7 gds-b`` again
 
 Global route (``grt_summary.rpt``, slow corner):
 
@@ -227,11 +238,33 @@ than made again. The stopped stage's log and marker report are kept as
 ``logs/eco_drt_a_stopped_macro_shorts.log`` and
 ``a/eco_violations_run16_stopped.rpt``.
 
-Outline B's detailed route ended its 30 iterations with 18 violations (17
-on met1, one on met2), all within 13 x 32 um at x 2305 to 2318 um, y 802
-to 834 um, at the west edge of ``u_state1``, among nets of its write data
-(``u_state1.wdata0[12]``, ``[16]``) and their neighbours. Its first
-antenna round had 62 nets to mend.
+Outline B's main detailed route ended its 30 iterations with 18
+violations (17 on met1, one on met2), all within 13 x 32 um at x 2305 to
+2318 um, y 802 to 834 um, at the west edge of ``u_state1``, among nets of
+its write data (``u_state1.wdata0[12]``, ``[16]``) and their neighbours.
+Its antenna rounds mended 62 nets and then 2 (no net over its ratio
+after them), and each of their routes ran all 30 iterations; the stage
+wrote ``5_2_route.odb`` at 08:39 with 52 violations in the router's report.
+The repair stage's route treats what is left as spots.
+
+Outline B's repair stage then ran with the guides of ``9e81675`` (27 nets
+kept the incremental route's guides where a stub or rectangle would reach
+over a macro), and its repair route stopped at once: DRT-0218, guide not
+connected to design, for ``u_state1.wdata0[25]``. The ancestors' guides
+that the stage gave that net (from its driver ``_079999_`` west of
+``u_state1`` to a new repeater ``wire12869`` and a diode) left the
+driver's gcells three gcells away from the rest. Since commit ``28b1257``
+the stage checks, before it replaces a net's guides, that each pin's box,
+widened by one gcell, meets a guide and that these guides are one
+connected set (touching on one layer, overlapping on adjacent layers);
+where not, the net keeps the incremental route's guides. Run on the saved
+``5_3_eco_grt.odb`` of both outlines (every changed net's guides as
+written), the check flags that one net of outline B's 6,403 and none of
+outline A's 6,770. A first form of it, which required each pin's centre
+inside a guide, flagged 1,273 of outline A's nets, which its router had
+taken without a message, so the router's reach of one gcell round a pin
+was given to it. Since it flags nothing on outline A, outline A's repair
+stage would write the same database, and its products were kept.
 
 4 Bench
 =======
