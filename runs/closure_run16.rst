@@ -266,6 +266,22 @@ taken without a message, so the router's reach of one gcell round a pin
 was given to it. Since it flags nothing on outline A, outline A's repair
 stage would write the same database, and its products were kept.
 
+3.3 Read-data loads of u_state0
+-------------------------------
+
+Run 15's sign-off found ``u_state0`` ``dout1`` pins over their 27.56 fF
+limit. On run 16's outline A, from ``5_2_route_slow.spef`` (the main
+detailed route, extracted at the slow corner), five nets driven by an SRAM
+pin exceed it, all of ``u_state0``: ``dout1[25]`` 99.6 fF, ``[24]`` 86.6,
+``[28]`` 56.0, ``[5]`` 52.9 and ``[0]`` 33.3; ``dout1[27]``, beside them,
+carries 9.0 fF. The loads sit in the row about 21 um above the macro's top
+edge, where these pins are (met4). The global route (``5_1_grt.odb``)
+sends ``dout1[25]`` from its pin at x 2799 um east on met3 along the gcell
+row at the macro's top edge to x 3043 um, past the macro's corner, and
+back west to its load at x 2850 um; ``dout1[27]`` drops straight down on
+met4 and met3. The gcells along the pin edge have no room for the others.
+Nothing was changed for this in run 16.
+
 4 Bench
 =======
 

@@ -34,13 +34,25 @@ clears the ring node's `rd_valid` (runs/closure_run16.rst, section 1). The
 self-checking testbench passes 12 of 12 runs on this RTL, with tests of
 both cases that fail on the previous freeze.
 
-Run 16 (runs/closure_run16.rst) lays out this freeze with `make -j2
-THREADS=7 signoff` from a clean clone on an empty build folder. It has not
-finished: outline A was in its repair route, and outline B's detailed
-route was running again, by hand with the make's command, under the
-30-iteration bound of commit `993d127` (record, section 3). No routed
-layout, sign-off, own check or hand-off view of the current RTL exists
-yet.
+Run 16 (runs/closure_run16.rst) lays out this freeze with the make's own
+commands from a clean clone on an empty build folder, restarted from its
+saved stages (record, section 3). It has not finished. At commit
+`1ffa9ed` and the README commit that follows it:
+
+- outline A: detailed route clean; repair stage done; its repair route
+  (flow/eco_drt.tcl) ended its 40 iterations with one violation and was
+  routing that spot again, ahead of its antenna rounds, hold delay cells,
+  fill and GDS
+- outline B: detailed route ended at its 30-iteration bound with 52
+  violations at the west edge of `u_state1`, left to the repair route;
+  repair stage done; its repair route was at 20 violations after 16
+  iterations
+
+Two faults of the repair stage's route guides were found and mended on the
+way (commits `9e81675` and `28b1257`, record section 3.2): guides across
+an SRAM (84 shorts with `u_state1` and `u_ref2` on outline A) and guides
+that left a pin unjoined (DRT-0218 on outline B). No routed layout,
+sign-off, own check or hand-off view of the current RTL exists yet.
 
 The latest whole sign-off is run 15 (runs/closure_run15.rst), at the
 previous freeze `7e231d7`, `signoff run --record` on each level:
@@ -79,13 +91,18 @@ signoff/pending (attempts in runs/closure_run11.rst section 5,
 runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
 8):
 
-- layout and sign-off of the current RTL (run 16 under way)
+- layout and sign-off of the current RTL (run 16 under way); the main
+  detailed route of outline B leaves 52 violations at the west edge of
+  `u_state1` at its 30-iteration bound (run 16)
 - setup at ss in func: outline A -0.368 ns, outline B -0.413 ns (run 15).
   Outline B's launch register was delayed by a port-register delay cell;
   since commit `c9ae933` that step weighs the launched paths' slack
 - slew and capacitance at every corner (run 15), the worst on nets that
   the repair route laid several times their half perimeter; the read-data
-  pins of `u_state0` carry 80 to 97 fF against 27.56 fF, not read
+  pins of `u_state0` carry 80 to 97 fF against 27.56 fF (run 15). In run
+  16's outline A the global route sends `u_state0` `dout1[25]` 250 um
+  east along the macro's top edge and back to a load 50 um from its pin,
+  and five such nets carry 33 to 100 fF after the detailed route
 - port skew of `clk` on outline A (run 15); the scan chains' end registers
   count as port registers since commit `16864e3`, not yet signed off
 - the global-route stage's antenna repair sends nets round crowded areas
@@ -104,8 +121,10 @@ runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
 `f77304a` with an empty HOME and 4 threads, beside run 16's repair route:
 4 passed, 0 failed (sign-off function checks 308 s, flow to global
-placement 550 s, early sign-off 138 s and 67 s; 1,063 s of steps). The
-later commits change only the README and the run 16 record.
+placement 550 s, early sign-off 138 s and 67 s; 1,063 s of steps), and
+again on `f9c8ccd` (1,156 s). The later commits change the repair stage's
+scripts (flow/eco.tcl, flow/eco_guides.tcl), which it does not run, the
+README and the run 16 record; it was not run on them.
 
 ## Targets and results
 
