@@ -266,6 +266,15 @@ taken without a message, so the router's reach of one gcell round a pin
 was given to it. Since it flags nothing on outline A, outline A's repair
 stage would write the same database, and its products were kept.
 
+At 10:50, the last reading of this session: outline A's repair route
+(with ``9e81675``'s guides) went from 27,006 violations to 1 at its 40th
+iteration; the spot round moved the three cells under the marker
+(``_074198_``, ``_074199_``, ``_084753_``) and routed 47 nets again, and
+the router's checker did not find the marker again in the written
+database; the antenna round (one net) was routing. Outline B's repair
+route (``28b1257``) went from 22,561 violations to 0 at its 16th iteration,
+and its first antenna round's route to 0.
+
 3.3 Read-data loads of u_state0
 -------------------------------
 

@@ -40,13 +40,14 @@ saved stages (record, section 3). It has not finished. At commit
 `1ffa9ed` and the README commit that follows it:
 
 - outline A: detailed route clean; repair stage done; its repair route
-  (flow/eco_drt.tcl) ended its 40 iterations with one violation and was
-  routing that spot again, ahead of its antenna rounds, hold delay cells,
-  fill and GDS
+  (flow/eco_drt.tcl) ended its 40 iterations with one violation, which
+  the router's own checker did not find again after the spot round; the
+  stage was in its antenna round, ahead of the hold delay cells, fill and
+  GDS
 - outline B: detailed route ended at its 30-iteration bound with 52
-  violations at the west edge of `u_state1`, left to the repair route;
-  repair stage done; its repair route was at 20 violations after 16
-  iterations
+  violations at the west edge of `u_state1`; repair stage done; its
+  repair route came to 0 violations at iteration 16 and its first antenna
+  round's route to 0 as well
 
 Two faults of the repair stage's route guides were found and mended on the
 way (commits `9e81675` and `28b1257`, record section 3.2): guides across
