@@ -36,8 +36,8 @@ both cases that fail on the previous freeze.
 
 Run 16 (runs/closure_run16.rst) lays out this freeze with the make's own
 commands from a clean clone on an empty build folder, restarted from its
-saved stages (record, section 3). It has not finished. At commit
-`1ffa9ed` and the README commit that follows it:
+saved stages (record, section 3). It has not finished. With the flow of
+`28b1257`, at the last reading (10:50, record section 3.2):
 
 - outline A: detailed route clean; repair stage done; its repair route
   (flow/eco_drt.tcl) ended its 40 iterations with one violation, which
