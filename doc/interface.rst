@@ -231,7 +231,8 @@ The rules for accepting soft symbols are these.
    of the two edges before it, or later.
 #. A flagged symbol for another block closes the open block. Symbols that
    were not received are missing. A flagged symbol for the open block
-   restarts it from symbol 0.
+   restarts it from symbol 0 until its second pass has started. After that
+   it is refused (rule 2) and closes the block.
 #. ``soft_ready`` is high whenever the core is out of reset and
    ``CTRL.RUN`` is set. Discarded symbols are accepted and dropped.
 
@@ -296,7 +297,10 @@ for a symbol. The wait ends at the first of the following events.
    block, whether it waits for a frame bank or for input. In the cycle after
    the writer has moved from sample 511 to sample 0, it still counts as at
    sample 511.
-#. A flagged symbol for another block has closed block k's reception.
+#. A flagged symbol has closed block k's reception (section 3.3, rule 4).
+
+No event ends the wait before the forward engine is free for the second pass
+and the last sample of P1(k) has been transferred.
 
 The third condition bounds the time lost to a late or silent decoder. A
 decoder within its budget never holds the pass, so the condition never ends
