@@ -112,9 +112,56 @@ dict for {name entry} $misses {
   note [format "    %s: hold %.4f ns at %s, setup slack %.3f ns at ss: %s (%s)" \
     $name $slack $corner $setup_slack [$cell getName] $master_name]
 }
+
+# A tie cell (conb_1) keeps one site free on each side from placement on
+# (set_placement_padding above). The repair stage's diode rounds place their
+# diodes without that padding: in run 16, outline B's repair route left
+# ANTENNA_2176 abutting the tie cell _140927_ and the placement check below
+# stopped the stage. Each tie cell whose padded box reaches another cell is
+# legalized again with the delay cells and its nets are routed again.
+proc tie_cells_without_padding {} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set by_row [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $site}]
+    set x1 [expr {[$box xMax] + $site}]
+    foreach entry [dict get $by_row [$box yMin]] {
+      lassign $entry a0 a1 other
+      if {$other ne $inst && $a0 < $x1 && $a1 > $x0} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+set ties [tie_cells_without_padding]
+foreach inst $ties {
+  lappend added $inst
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set changed [$net getName] $net
+      lappend names [$net getName]
+    }
+  }
+  note [format "    tie cell %s at %s without its padding: placed again, nets %s routed again" \
+    [$inst getName] [join [$inst getLocation] ,] [join $names ", "]]
+}
 global_connect
 
-# Only the new cells move (flow/antenna.tcl)
+# Only the new cells and those tie cells move (flow/antenna.tcl)
 legalize_only $added
 check_placement -verbose
 
@@ -125,7 +172,8 @@ foreach net [dict values $changed] {
   }
 }
 end_incremental_keeping_guides
-note [format "  %d delay cells added, %d nets routed again" [llength $added] [dict size $changed]]
+note [format "  %d delay cells added, %d tie cells placed again, %d nets routed again" \
+  [expr {[llength $added] - [llength $ties]}] [llength $ties] [dict size $changed]]
 
 if {[llength $added]} {
   route_with_access_retries $out_dir/eco_hold_route.log $out_dir/eco_hold_violations.rpt
