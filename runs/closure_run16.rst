@@ -5,9 +5,10 @@ Run 16: second pass trailing the soft symbols, new RTL freeze
 Run 16 lays out a new RTL freeze. The RTL changed in two places, both
 against the interface specification, and the sequencer's wait-limit
 compare was registered (section 1). It carries one flow change over run 15
-(section 2). The run is ``make -j2 THREADS=7 signoff`` at ``nice 5`` from
-a clean clone on an empty build folder; section 3 lists its starts and the
-stages that it reached.
+(section 2), and three more were made while it ran (sections 3.2 and
+3.4). The run is ``make -j2 THREADS=7 signoff`` at ``nice 5`` from a clean
+clone on an empty build folder; section 3 lists its starts and the stages
+that it reached, section 3.5 its sign-off.
 
 1 RTL changes
 =============
@@ -132,6 +133,28 @@ was near its launch slack, so the step placed the same 4 cells as before.
      - ancestors' guides that leave a pin unjoined are not used (section
        3.2); stamps refreshed, outline B's ``5_2_route.odb`` and its
        extraction touched, ``make THREADS=7 gds-b`` again
+   * - 15:40
+     - ``28b1257``
+     - both repair routes had been lost with their session in their antenna
+       rounds; each resumed by hand with the make's command, outline A from
+       the database saved after its spot round (``ECO_DRT_RESUME=spot``),
+       outline B from its saved detailed route (``ECO_DRT_RESUME=1``);
+       they ended with status 0 at 15:55 and 16:17
+   * - 16:18
+     - ``28b1257``
+     - stamps refreshed (contents unchanged) and the products up to
+       ``5_3_eco.odb`` touched in their order; ``make THREADS=7 gds-a``
+       and ``gds-b``, each to be followed by ``signoff run --record -j 7``
+   * - 16:20
+     - --
+     - outline B's hold stage stopped on its placement check (section
+       3.4); outline A's hold stage was lost with its session in its last
+       extraction
+   * - 17:56
+     - ``28b1257``, hold stage of ``62989d6``
+     - tie cells without their padding placed again (section 3.4);
+       ``make THREADS=7 gds-a`` and ``gds-b``: hold stage, fill, GDS; the
+       sign-off of ``pcc`` started at 18:01, of ``pcc_narrow`` at 18:09
 
 Global route (``grt_summary.rpt``, slow corner):
 
@@ -290,6 +313,172 @@ row at the macro's top edge to x 3043 um, past the macro's corner, and
 back west to its load at x 2850 um; ``dout1[27]`` drops straight down on
 met4 and met3. The gcells along the pin edge have no room for the others.
 Nothing was changed for this in run 16.
+
+3.4 Repair route end and hold stage
+-----------------------------------
+
+Outline A's resumed repair route (from the spot round's database) found
+the one marker of its 40th iteration no longer in the written database,
+and its antenna rounds came to no net over its ratio. Outline B's (from
+its saved detailed route) ended its antenna rounds with no violation. The
+stage's summaries (``eco_drt_summary.rpt``), on wires extracted after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - outline
+     - setup WNS, ss
+     - setup TNS, ss
+     - hold, ss / tt / ff
+     - slew pins
+     - capacitance pins
+     - nets over 4x their half perimeter
+   * - A
+     - -0.977 ns
+     - -2.484 ns
+     - +0.151 / +0.050 / +0.028 ns
+     - 981
+     - 6
+     - 31 (worst ``net5079``, 3,964.9 um for 116.1 um)
+   * - B
+     - -0.421 ns
+     - -2.372 ns
+     - +0.200 / +0.094 / +0.047 ns
+     - 833
+     - 2
+     - 37 (worst ``net8790``, 3,542.9 um for 776.5 um)
+
+Outline B's hold stage stopped at its placement check (DPL-0033, padding
+check failed on ``_140927_``): the repair route's antenna round had put
+the diode ``ANTENNA_2176`` against the tie cell ``_140927_`` (conb_1),
+whose one site of padding each side every placing stage keeps; the repair
+route does not set that padding. Since ``62989d6`` the hold stage finds
+each tie cell whose padded box reaches another cell and legalizes it with
+its delay cells, and routes its nets again. On outline B it moved
+``_140927_`` and routed ``_068661_`` again with no violation; outline A has
+no such cell. Neither outline had a hold miss, so no delay cell was added,
+and the figures after the stage are those above. The repair route itself
+still places diodes without the tie cells' padding.
+
+3.5 Sign-off
+------------
+
+``signoff run signoff/pcc.toml --record -j 7`` and ``signoff run
+signoff/pcc_narrow.toml --record -j 7`` in the clone, on the layouts of
+section 3.4 (``SIGNOFF FAIL pcc``: 25 passed, failed: clocks, open: slack,
+electrical; ``SIGNOFF OPEN pcc_narrow``: 27 passed, open: slack,
+electrical). The clone has no specification lock beside it, so the lock
+check had nothing to compare there (N/A); ``signoff lock`` in the project
+passes. Excerpts of both reports are in runs/excerpts_run16.rst and the
+recorded figures in runs/signoff.csv.
+
+Outline A's clocks check failed only on its pending row for port skew:
+nothing failed under it. ``clk``'s port registers now lie within 0.278 ns
+of the mean arrival at ss (0.679 ns in run 15), since the repair stage's
+port-register step counts the scan chains' end registers. The pending rows
+were then keyed one per failing item (25 rows) and that row removed;
+``signoff run SIGNOFF_TOML --only slack,electrical,clocks -j 3`` with
+its own output folder on the same layouts gives, on both levels, OPEN for
+slack (41 of 42 items) and electrical (7 of 19 items, each failing item
+under its row) and PASS for clocks (16 of 16).
+
+``make THREADS=4 own-checks`` and ``make THREADS=4 views check-views`` in
+the clone on the same layouts: own checks 0 failed (scan shift of 8 of 8
+chains on both final netlists, 4 x 1491 + 3 x 1492 + 55 registers; no
+control output unknown in or after reset; 154 pins in each outline, 104
+south, 20 west, 2 north and 28 east; floorplan checks passed), and the
+view check passed on both outlines.
+
+Failing items and their causes, as read from the command's reports:
+
+- ``pcc`` setup at ss in func, -0.977 ns on 9 endpoints (2.489 ns in
+  all). The worst path, ``u_forward.u_kalman.frame[12]_reg`` to
+  ``u_m2.row_sum_q[27]_reg``, ends through ``wire5079``, whose net the
+  repair route laid with 3,965 um of wire for a half perimeter of 116 um:
+  1.68 ns of wire delay, and a 3.18 ns slew at the D pin that raises the
+  register's setup time to 1.56 ns. The next four that the report lists
+  (-0.372 to -0.298 ns) run from ``u_frame_banks.sb_zero_stage2_reg``
+  into ``u_subtractor.slots[N].word[19]_reg``; the first of them is
+  launched through the ``clk_regs`` branch 1.18 ns after the
+  subtractor's gated capture clock, with 9.7 ns from the register's output through 8 load-slew buffers, 23
+  wire buffers and 5 logic cells.
+- ``pcc_narrow`` setup at ss in func, -0.429 ns on 12 endpoints (2.429 ns
+  in all). The worst, ``ref_valid`` to ``u_sequencer.write_tag[1]_reg``
+  (and ``write_tag[0]``, ``write_blocks[0]``, ``write_bank[0]``): 6.2 ns
+  of input budget, then 4.8 ns through an input buffer, a hold buffer,
+  three wire buffers and 9 cells of the sequencer's write logic, captured
+  0.87 ns before the mean clock arrival that the budget is set against.
+  The second, ``u_sequencer.sm_bank_reg`` to
+  ``u_smoother.prediction[14]_reg`` (-0.362 ns), has 10.2 ns from the
+  register's output through 7 repeaters and 22 logic cells.
+- slew, every corner and both modes. ``scripts/slew_nets.tcl`` on the
+  final databases and the func reports at ss (diodes left out):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 20 16 16 16 16 16
+
+     * - outline
+       - cell pins listed
+       - under 0.6 ns
+       - 0.6 to 1.0 ns
+       - over 1.0 ns
+       - on nets over 4x their half perimeter
+     * - A
+       - 965 on 352 nets
+       - 628
+       - 288
+       - 49
+       - 73 on 11 nets
+     * - B
+       - 857 on 355 nets
+       - 676
+       - 161
+       - 20
+       - 51 on 23 nets
+
+  By their net's wire, outline A's pins lie 374 on nets under 300 um, 259
+  on nets of 300 to 1,000 um and 332 on nets over 1,000 um; outline B's
+  458, 203 and 196. The 15 nets with most pins over on each outline drive
+  8 to 25 of them, with their worst pin under 0.93 ns except ``net2175``
+  on outline A (25 pins, up to 1.90 ns), which is one of the detours; clock
+  net ``clknet_4_7_0_u_forward.u_tap_update.clk``
+  has 22 pins at up to 0.506 ns. The sign-off counts 981 and 833 pins;
+  this count of the report's lines, diodes left out, is 965 and 857.
+- capacitance, every corner and both modes: ``u_state0`` ``dout1`` pins
+  on both outlines (section 3.3; up to 99.23 fF on outline A at ss) and,
+  on outline A at ss, ``u_m2.row_carry_q[32]_reg/Q`` with 497.9 fF
+  against 341.5 fF on a net that the repair route laid with 2,696 um of
+  wire for 190 um.
+
+3.6 Detours routed again: a trial
+---------------------------------
+
+Both the incremental global route's guides and the ancestors' guides of
+``net5079`` span about 1,060 by 980 um round the Kalman filter's
+multiplier (``eco_route.guide``), so the repair route follows them.
+``flow/eco_detour.tcl``, written for this, takes the hold stage's
+database, finds every signal net with over four times its half perimeter
+of wire and over the half perimeter plus 200 um, destroys its wire and
+gives it guides round its pins' gcells widened by one gcell (met1 to
+met4), unless they would reach over a macro or leave a pin unjoined, and
+routes again. Run by hand on copies of both hold-stage databases at 4
+threads (outline A: 27 nets routed again, 4 kept; outline B: 34 and 6),
+the detailed router's violations per iteration were:
+
+.. code-block:: text
+
+   A: 1725 1370 1125 1122 1105 1105 1086 1085 1082
+   B:  744  202  185  173  168  161  153  153  153
+
+Neither was converging to a clean route, and both were stopped at their
+ninth iteration, before the router wrote its report, so where the
+violations lay was not read. The make does not run the stage. The slew
+table above also shows that the detours carry few of the pins over their
+limit (73 of 965 on outline A): the larger share lies on other nets,
+short and long, so a mend of the detours alone would not clear the
+electrical check.
 
 4 Bench
 =======

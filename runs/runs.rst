@@ -662,3 +662,30 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 16 (router, iteration 46, stopped)
      - 18 violations from iteration 21, 16 from 39; routes now stop after 30 iterations (``993d127``)
+   * - 16
+     - closure_run16
+     - outline A: repair route resumed by hand (``28b1257``), hold stage (``62989d6``), GDS, ``signoff run --record``
+     - -0.977
+     - -2.489
+     - +0.028 (ff)
+     - --
+     - 0 (kit deck)
+     - SIGNOFF FAIL, 25 passed (failed clocks only on its stale pending row; open slack, electrical); 981 slew and 6 capacitance pins at ss; port skew 0.278 ns
+   * - 16
+     - closure_run16
+     - outline B: repair route resumed by hand (``28b1257``), hold stage (``62989d6``), GDS, ``signoff run --record``
+     - -0.429
+     - -2.429
+     - +0.047 (ff)
+     - --
+     - 0 (kit deck)
+     - SIGNOFF OPEN, 27 passed (open slack, electrical); 833 slew and 2 capacitance pins at ss; clocks pass (port skew 0.353 ns, clock slew 117 ps)
+   * - 16
+     - closure_run16
+     - trial: detoured nets routed again in their pins' rectangle, both outlines (section 3.6)
+     - --
+     - --
+     - --
+     - --
+     - A 1,082, B 153 (router, iteration 9, stopped)
+     - 27 and 34 nets routed again; not converging; not taken

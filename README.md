@@ -9,18 +9,18 @@ block's soft symbols. It is built in sky130hd at 80 MHz, as one flat block
 with ten SRAM macros, implemented in two outlines (`pcc` and `pcc_narrow`)
 from one frozen scan-inserted netlist.
 
-![Outline A after detailed routing and fill: frame banks in two rows at the north-west, soft-symbol banks to the south, state banks in a column to the east, signal wires on met1 to met4](doc/images/run15_final_a.png)
+![Outline A after detailed routing and fill: frame banks in two rows at the north-west, soft-symbol banks to the south, state banks in a column to the east, signal wires on met1 to met4](doc/images/run16_final_a.png)
 
-Outline A after detailed routing, the repair stage and fill (run 15, at the
-previous RTL freeze `7e231d7`, flow scripts of `298e91c` for its repair
-route), 3487 x 2190 um.
+Outline A after detailed routing, the repair stage and fill (run 16, RTL
+freeze `d443fe2`), 3487 x 2190 um.
 
 The picture is written by flow/finish.tcl and scaled to 720 pixels with
-ImageMagick; doc/images also holds run 15's outline B
-(run15_final_b.png, 3199 x 2190 um, with the strip east of the state
-banks kept free of logic), run 10's outlines after routing (final_a.png,
-final_b.png), the placements of both outlines, and run 14's outline B
-after routing and fill (run14_final_b.png).
+ImageMagick; doc/images also holds run 16's outline B
+(run16_final_b.png, 3199 x 2190 um, with the strip east of the state
+banks kept free of logic), the same views of earlier runs at earlier
+freezes (run15_final_a.png, run15_final_b.png, run14_final_b.png,
+final_a.png and final_b.png of run 10), and the placements of both
+outlines.
 
 ## Status
 
@@ -34,41 +34,27 @@ clears the ring node's `rd_valid` (runs/closure_run16.rst, section 1). The
 self-checking testbench passes 12 of 12 runs on this RTL, with tests of
 both cases that fail on the previous freeze.
 
-Run 16 (runs/closure_run16.rst) lays out this freeze with the make's own
+Run 16 (runs/closure_run16.rst) laid out this freeze with the make's own
 commands from a clean clone on an empty build folder, restarted from its
-saved stages (record, section 3). It has not finished. With the flow of
-`28b1257`, at the last reading (10:50, record section 3.2):
+saved stages (record, section 3), with the flow of `28b1257` and the hold
+stage (flow/eco_hold.tcl) of `62989d6`. Each level was then judged by
+`signoff run --record`:
 
-- outline A: detailed route clean; repair stage done; its repair route
-  (flow/eco_drt.tcl) ended its 40 iterations with one violation, which
-  the router's own checker did not find again after the spot round; the
-  stage was in its antenna round, ahead of the hold delay cells, fill and
-  GDS
-- outline B: detailed route ended at its 30-iteration bound with 52
-  violations at the west edge of `u_state1`; repair stage done; its
-  repair route came to 0 violations at iteration 16 and its first antenna
-  round's route to 0 as well
-
-Two faults of the repair stage's route guides were found and mended on the
-way (commits `9e81675` and `28b1257`, record section 3.2): guides across
-an SRAM (84 shorts with `u_state1` and `u_ref2` on outline A) and guides
-that left a pin unjoined (DRT-0218 on outline B). No routed layout,
-sign-off, own check or hand-off view of the current RTL exists yet.
-
-The latest whole sign-off is run 15 (runs/closure_run15.rst), at the
-previous freeze `7e231d7`, `signoff run --record` on each level:
-
-| level | verdict (run 15) | failing items |
+| level | verdict (run 16) | failing items |
 |---|---|---|
-| `pcc` (outline A) | SIGNOFF FAIL, 25 passed | setup -0.368 ns at ss in func (tap update multiplier); slew at every corner in both modes (1,101 pins at ss), capacitance (6 pins at ss); port skew of `clk` at ss in func (0.679 ns) |
-| `pcc_narrow` (outline B) | SIGNOFF FAIL, 26 passed | setup -0.413 ns at ss in func (sequencer soft-symbol count); slew at every corner in both modes (702 pins at ss), capacitance (3 pins at ss) |
+| `pcc` (outline A) | SIGNOFF FAIL, 25 passed | setup -0.977 ns at ss in func (a route detour into the Kalman filter's multiplier); slew at every corner in both modes (981 pins at ss), capacitance (6 pins at ss); the clocks check failed only on a pending row under which nothing failed any more |
+| `pcc_narrow` (outline B) | SIGNOFF OPEN, 27 passed | setup -0.429 ns at ss in func (`ref_valid` into the sequencer's write logic); slew at every corner in both modes (833 pins at ss), capacitance (2 pins at ss) |
 
-In run 15 DRC with the kit's deck (no marker), LVS, equivalence, structure,
-RTL comparison, gate-level simulation, antenna, routing, IR (0.068%),
-power, placement and hold at every corner pass on both outlines, as do the
-own checks (`make own-checks`) and the hand-off views' read-back check
-(`make check-views`). Release 1.0 is commit `7f33caa` (run 10, SIGNOFF
-FAIL on both levels, runs/closure_run11.rst).
+With signoff/pending as it stands now (one row per failing item, the row
+for outline A's port skew removed), `signoff run --only
+slack,electrical,clocks` on the same layouts gives OPEN for slack and
+electrical on both levels and PASS for clocks (record, section 3.5). DRC
+with the kit's deck (no marker), LVS, equivalence, gate-level simulation,
+antenna, routing, IR (0.068%), power, placement, macros, clocks and hold
+at every corner pass on both outlines, as do the own checks (`make
+own-checks`) and the hand-off views' read-back check (`make check-views`)
+on run 16's layouts. Release 1.0 is commit `7f33caa` (run 10, SIGNOFF FAIL
+on both levels, runs/closure_run11.rst).
 
 Closed:
 
@@ -76,41 +62,52 @@ Closed:
 - RTL of every unit at full size (`ECHO_TAPS` = 4) with ten SRAM macros,
   frozen at `d443fe2`
 - self-checking testbench: 12 of 12 runs pass on the RTL, and coverage
-  and mutants pass (`signoff run --only lock,design,bench,mutants,coverage`
-  at `531b810`; runs/closure_run16.rst, section 4)
+  and mutants pass in the sign-off of both levels (run 16)
 - the four surviving mutants (5, 12, 93, 107) settled by proofs run on
   the current RTL: 5 reaches no output, 107 never acts, 93 at the filter
   level with free products, 12 for the state-bank order
   (runs/mutants.rst, with the assumptions of each proof and the tasks
   left undecided)
-- at the previous freeze (run 15): DRC, LVS, equivalence, gatesim,
-  antenna, routing, IR, power, placement and hold on both outlines, the
-  clocks check on outline B, the own checks and the hand-off views
+- layout of the current freeze on both outlines (run 16): DRC, LVS,
+  equivalence, gatesim, antenna, routing, IR, power, placement, macros,
+  clocks and hold, the own checks and the hand-off views
+- port skew of `clk` on outline A: 0.278 ns against 0.5 ns (run 16; 0.679
+  ns in run 15), since the repair stage's port-register step counts the
+  scan chains' end registers
 
-Open, each failing item of run 15 with its figure and cause in
+Open, each failing item of run 16 with its figure and cause in
 signoff/pending (attempts in runs/closure_run11.rst section 5,
 runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
-8):
+8, runs/closure_run16.rst sections 3.4 to 3.6):
 
-- layout and sign-off of the current RTL (run 16 under way); the main
-  detailed route of outline B leaves 52 violations at the west edge of
-  `u_state1` at its 30-iteration bound (run 16)
-- setup at ss in func: outline A -0.368 ns, outline B -0.413 ns (run 15).
-  Outline B's launch register was delayed by a port-register delay cell;
-  since commit `c9ae933` that step weighs the launched paths' slack
-- slew and capacitance at every corner (run 15), the worst on nets that
-  the repair route laid several times their half perimeter; the read-data
-  pins of `u_state0` carry 80 to 97 fF against 27.56 fF (run 15). In run
-  16's outline A the global route sends `u_state0` `dout1[25]` 250 um
-  east along the macro's top edge and back to a load 50 um from its pin,
-  and five such nets carry 33 to 100 fF after the detailed route
-- port skew of `clk` on outline A (run 15); the scan chains' end registers
-  count as port registers since commit `16864e3`, not yet signed off
+- setup at ss in func: outline A -0.977 ns on 9 endpoints, the worst
+  through `net5079`, which the repair route laid with 3,965 um of wire for
+  a half perimeter of 116 um, the next (-0.372 ns) from
+  `u_frame_banks.sb_zero_stage2_reg` into the subtractor's slots, launched
+  1.18 ns after its capture clock; outline B -0.429 ns on 12 endpoints,
+  from `ref_valid` into the sequencer's write logic after its 6.2 ns input
+  budget
+- slew and capacitance at every corner (run 16): of the cell pins over
+  their slew limit at ss, 65% on outline A and 79% on outline B are within
+  0.1 ns of it; the worst are on nets that the repair route laid over four
+  times their half perimeter (31 changed nets on outline A, 37 on outline
+  B) and on nets of over 1,000 um. Routing those detours again inside
+  their pins' rectangle (flow/eco_detour.tcl, outside the make, run at
+  `29ebb2d`) did not converge in the detailed router (record, section
+  3.6). The read-data pins of `u_state0` carry up to 99 fF against 27.56
+  fF: the global route sends their nets along the macro's top edge
+  (record, section 3.3). The repair route places diodes without the tie
+  cells' padding, which the hold stage then restores (record, section
+  3.4)
 - the global-route stage's antenna repair sends nets round crowded areas
   (run 16's outline B: one net of a wire-repeater chain into `u_state1`
   drives 0.62 pF after it)
-- no uninterrupted `make signoff` has signed off both levels; run 15 was
-  finished by hand with the make's commands
+- outline B's main detailed route left 52 violations at the west edge of
+  `u_state1` at its 30-iteration bound, which its repair route then
+  cleared (run 16)
+- no uninterrupted `make signoff` has signed off both levels; run 16 was
+  finished by hand with the make's commands after sessions ended under it
+  (record, section 3)
 - the Liberty models carry none of the SDC's 5% derates, so they read 0.16
   to 0.46 ns optimistic against flat timing (run 10, runs/views.rst,
   section 9)
@@ -120,38 +117,35 @@ runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`f77304a` with an empty HOME and 4 threads, beside run 16's repair route:
-4 passed, 0 failed (sign-off function checks 308 s, flow to global
-placement 550 s, early sign-off 138 s and 67 s; 1,063 s of steps), and
-again on `f9c8ccd` (1,156 s). The later commits change the repair stage's
-scripts (flow/eco.tcl, flow/eco_guides.tcl), which it does not run, the
-README and the run 16 record; it was not run on them.
+`f9c8ccd` with an empty HOME and 4 threads (1,156 s of steps); it was not
+run here on the later commits, which change the hold stage, the pending
+rows and documents.
 
 ## Targets and results
 
-Each target from the requirements against the figure measured. Layout
-figures are run 15's, at the previous RTL freeze `7e231d7`
-(runs/closure_run15.rst, section 7; runs/signoff.csv); bench figures are
-of the current RTL (`d443fe2`).
+Each target from the requirements against the figure measured, on the
+current RTL freeze (`d443fe2`). Layout figures are run 16's
+(runs/closure_run16.rst, section 3.5; runs/signoff.csv from its `signoff
+run --record`; runs/excerpts_run16.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | A: -0.368 ns; B: -0.413 ns (missed) | run 15 |
-| hold, every corner | >= 0 | A: +0.077 (ss), +0.047 (tt), +0.026 ns (ff); B: +0.131, +0.071, +0.032 ns | run 15 |
+| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | A: -0.977 ns; B: -0.429 ns (missed) | run 16 |
+| hold, every corner | >= 0 | A: +0.151 (ss), +0.050 (tt), +0.028 ns (ff); B: +0.200, +0.094, +0.047 ns | run 16 |
 | sustained throughput | <= 8.0 cycles per sample | 8.000 | bench `workload` |
 | decoder within half a block period, every symbol used | no `sts_late`; at 10 Msps every pair accepted in the cycle after its valids rise | last symbol 2040 cycles after the last first-pass sample at 10 Msps: no `sts_late`, no pair held; 1989 cycles at peak input: no `sts_late`, 8.000 cycles per sample | bench `phase_noise`, `backpressure` |
-| starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% | floorplan, run 16 (current freeze) |
-| die area, outline A / B | 7,560,000 to 7,715,000 / 6,935,000 to 7,075,000 um2 | 7,636,712 / 7,004,180 um2 (3487.72 x 2189.60, 3198.84 x 2189.60 um) | floorplan, run 16 (current freeze) |
-| outline aspect, long side south | near 1.6:1 | 3488 x 2190 um (1.59) | floorplan, run 16 (current freeze) |
-| pins: south, west, north unchanged in outline B | no pin moved | 154 pins in each, none moved, east order kept | run 15 (own checks) |
-| scan chains | 8, chain 7 on `ring_clk` | 5 x 1492 + 2 x 1493 + 55, all shift on both final netlists | run 15 (own checks) |
-| static IR drop per rail | <= 3% | A and B: 0.068% (signoff ir) | run 15 |
-| DRC, kit deck | no marker | A: none; B: none | run 15 |
-| slew, capacitance | within the SDC's and Liberty's limits | A: 1,101 slew and 6 capacitance pins over at ss; B: 702 and 3 (missed) | run 15 |
-| clock checks (port skew 0.5 ns, clock slew 150 ps) | met | A: port skew 0.679 ns (missed), clock slew 129 ps; B: 0.388 ns, 148 ps | run 15 |
-| power at the workload's activity | reported | A: 164.11 mW; B: 163.54 mW (signoff power, 4 mW per macro) | run 15 |
-| signals on met1 to met4 | met5 kept free | signoff routing passes | run 15 |
-| cells | 83,000 planned | 82,841 synthesized | run 16 (current freeze) |
+| starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% | floorplan, run 16 |
+| die area, outline A / B | 7,560,000 to 7,715,000 / 6,935,000 to 7,075,000 um2 | 7,636,712 / 7,004,180 um2 (3487.72 x 2189.60, 3198.84 x 2189.60 um) | run 16 |
+| outline aspect, long side south | near 1.6:1 | 3488 x 2190 um (1.59) | run 16 |
+| pins: south, west, north unchanged in outline B | no pin moved | 154 pins in each, none moved, east order kept | run 16 (own checks) |
+| scan chains | 8, chain 7 on `ring_clk` | 4 x 1491 + 3 x 1492 + 55, all shift on both final netlists | run 16 (own checks) |
+| static IR drop per rail | <= 3% | A and B: 0.068% (signoff ir) | run 16 |
+| DRC, kit deck | no marker | A: none; B: none | run 16 |
+| slew, capacitance | within the SDC's and Liberty's limits | A: 981 slew and 6 capacitance pins over at ss; B: 833 and 2 (missed) | run 16 |
+| clock checks (port skew 0.5 ns, clock slew 150 ps) | met | A: port skew 0.278 ns, clock slew 125 ps; B: 0.353 ns, 117 ps | run 16 |
+| power at the workload's activity | reported | A: 163.26 mW; B: 162.55 mW (signoff power, 4 mW per macro) | run 16 |
+| signals on met1 to met4 | met5 kept free | signoff routing passes | run 16 |
+| cells | 83,000 planned | 82,823 synthesized (signoff size) | run 16 |
 
 ## Layout of the repository
 
