@@ -580,3 +580,7 @@ checks 295 s, flow to global placement of outline A 397 s, early sign-off
 On ``f77304a``, beside outline A's repair route, the same: 4 passed, 0
 failed (function checks 308 s, flow to global placement 550 s, early
 sign-off 138 s and 67 s).
+
+On ``9854510`` (run 16's sign-off records), beside a repair trial of
+outline A: 4 passed, 0 failed (function checks 247 s, flow to global
+placement 334 s, early sign-off 94 s and 35 s).

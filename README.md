@@ -117,9 +117,9 @@ runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`f9c8ccd` with an empty HOME and 4 threads (1,156 s of steps); it was not
-run here on the later commits, which change the hold stage, the pending
-rows and documents.
+`9854510` with an empty HOME and 4 threads: 4 passed, 0 failed (sign-off
+function checks 247 s, flow to global placement of outline A 334 s, early
+sign-off 94 s and 35 s).
 
 ## Targets and results
 
