@@ -14,13 +14,14 @@ RTL_LIST  := rtl/pcc_pkg.sv $(filter-out rtl/pcc_pkg.sv,$(sort $(wildcard rtl/*.
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(RTL_LIST))
 
 # Post-route repair stage (flow/eco.tcl, detailed route flow/eco_drt.tcl,
-# hold delay cells flow/eco_hold.tcl)
+# hold delay cells flow/eco_hold.tcl, detoured nets that carry a miss
+# flow/eco_detour.tcl)
 # between detailed routing and fill,
 # run by default: it routes clean (run 12: no detailed-route violation, no
 # antenna net, no marker from the kit's deck on either outline). ECO=0
 # fills the routed database as it is.
 ECO ?= 1
-FINISH_FROM := $(if $(filter 1,$(ECO)),5_4_eco_hold,5_2_route)
+FINISH_FROM := $(if $(filter 1,$(ECO)),5_5_eco_detour,5_2_route)
 
 # Synthesis: ABC mapping script and its delay target at the slow corner
 ABC_MODE      ?= map
@@ -99,6 +100,7 @@ $(eval $(call stamp,extract,flow/extract.tcl $(COMMON)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_common.tcl flow/eco_guides.tcl flow/eco_clock.tcl flow/clock_slew.tcl flow/antenna.tcl flow/npc_pairs.py $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,eco_drt,flow/eco_drt.tcl flow/eco_common.tcl flow/antenna.tcl flow/eco_guides.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,eco_hold,flow/eco_hold.tcl flow/eco_common.tcl flow/antenna.tcl flow/eco_guides.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
+$(eval $(call stamp,eco_detour,flow/eco_detour.tcl flow/eco_common.tcl flow/antenna.tcl flow/eco_guides.tcl $(COMMON) $(CORNERS) $(SETTINGS) $(SDC_DEPS),$(SDC_FILES)))
 $(eval $(call stamp,finish,flow/finish.tcl $(COMMON),$(FINISH_FROM)))
 $(eval $(call stamp,gds,flow/gds.py))
 
@@ -196,6 +198,12 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco_grt.odb $(STAMP_DIR)/eco_drt.sha
 $(BUILD)/%/5_4_eco_hold.odb: $(BUILD)/%/5_3_eco.odb $(STAMP_DIR)/eco_hold.sha
 	$(STAGE_ENV) OUT_DIR=$(@D) SDC_FILES="$(SDC_FILES)" $(OPENROAD) flow/eco_hold.tcl > $(LOG_DIR)/eco_hold_$*.log 2>&1 \
 	  || { tail -n 30 $(LOG_DIR)/eco_hold_$*.log; exit 1; }
+
+# Detoured signal nets that carry a setup or capacitance miss, routed again
+# in their pins' rectangle
+$(BUILD)/%/5_5_eco_detour.odb: $(BUILD)/%/5_4_eco_hold.odb $(STAMP_DIR)/eco_detour.sha
+	$(STAGE_ENV) OUT_DIR=$(@D) SDC_FILES="$(SDC_FILES)" $(OPENROAD) flow/eco_detour.tcl > $(LOG_DIR)/eco_detour_$*.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/eco_detour_$*.log; exit 1; }
 
 $(BUILD)/%/final.odb: $(BUILD)/%/$(FINISH_FROM).odb $(STAMP_DIR)/finish.sha
 	$(STAGE_ENV) OUT_DIR=$(@D) INPUT_DB=$(@D)/$(FINISH_FROM).odb QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl > $(LOG_DIR)/finish_$*.log 2>&1 \

@@ -15,27 +15,27 @@
 # the 965 cell pins over their slew limit at ss_100C_1v60 on outline A lie
 # on 11 of them.
 #
-# The make does not run this stage; it is kept as tried. Run on run 16's
-# hold-stage databases (4 threads, OUT_DIR holding a copy of
-# 5_4_eco_hold.odb; 27 nets of outline A and 34 of outline B routed again,
-# 4 and 6 kept), the detailed router's violations went on outline A from
-# 1,725 at its first iteration to 1,082 at its ninth, and on outline B from
-# 744 to 153, unchanged over its last three; both were stopped there,
-# before the router wrote its report, so where the violations lay was not
-# read. The rectangles lie where the global route had found no room.
-# Command:
-#   OUT_DIR=DIR VIEW_DIR=build/pcc/views THREADS=4 \
-#     SDC_FILES=constraints/pcc_flow.sdc openroad -no_init -no_splash \
-#     -exit -threads 4 flow/eco_detour.tcl
+# Here the detoured signal nets of the hold stage's database (a wire over
+# four times the half perimeter and over the half perimeter plus 200 um,
+# the measure that the repair stage reports, flow/antenna.tcl) that carry a
+# miss, on a path that misses setup at the slow corner or driven by a pin
+# over its capacitance limit, lose their wires and get guides round their
+# pins' gcells, widened by one gcell, on met1 to met4, with li1 to met1 at
+# each pin's gcell; the detailed router then routes them there. A net
+# whose rectangle would reach over an SRAM (the macros block met1 to met4),
+# or whose rectangle would not join its pins, keeps its wire and is named.
 #
-# Every signal net of the hold stage's database with a wire over four
-# times its half perimeter and over the half perimeter plus 200 um (the
-# measure that the repair stage reports, flow/antenna.tcl) loses its wire
-# and gets guides round its pins' gcells, widened by one gcell, on met1 to
-# met4, with li1 to met1 at each pin's gcell; the detailed router then
-# routes it there. A net whose rectangle would reach over an SRAM (the
-# macros block met1 to met4), or whose rectangle would not join its pins,
-# keeps its wire and is named.
+# Routing every detoured net again this way did not converge: on copies of
+# run 16's hold-stage databases (4 threads; 27 nets of outline A and 34 of
+# outline B routed again, 4 and 6 kept) the detailed router's violations
+# went on outline A from 1,725 at its first iteration to 1,082 at its
+# ninth, and on outline B from 744 to 153, unchanged over its last three;
+# both were stopped there. The rectangles lie where the global route had
+# found no room. Routing outline A's two nets that carry a miss (net5079
+# and u_m2.row_carry_q[32]) went from 64 violations to 0 in five
+# iterations, and the slow corner's setup slack from -0.977 to -0.371 ns.
+# DETOUR_NETS (a list of the database's net names), which make never sets,
+# picks the nets by hand instead.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
@@ -57,6 +57,17 @@ set block [ord::get_db_block]
 set_wire_values
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The hold stage's extraction and the flow's constraints
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $out_dir/eco_hold_$corner.spef
+}
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+report_corner_slack $summary "after the hold stage, extracted"
 
 # Wire and half perimeter (um) of a net, as report_detours measures them
 proc net_detour {net} {
@@ -133,6 +144,82 @@ foreach net [$block getNets] {
 }
 note [format "  signal nets with a wire over 4 times their half perimeter: %d" [dict size $detours]]
 
+# Nets that carry a miss: the data nets of every path that misses setup at
+# the slow corner, and every net whose driver is over its capacitance limit
+proc nets_with_misses {out_dir} {
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set data 0
+    set pins [[$path_end path] pins]
+    if {[llength $pins] && [get_full_name [lindex $pins end]] eq $start} {
+      set pins [lreverse $pins]
+    }
+    foreach pin $pins {
+      if {[get_full_name $pin] eq $start} {
+        set data 1
+      }
+      if {!$data} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [[sta::sta_to_db_net $net] getName] setup
+      }
+    }
+  }
+  set report $out_dir/eco_detour_capacitance.rpt
+  report_check_types -max_capacitance -violators > $report
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "eco_detour: capacitance report names $name, which the timer does not find"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [[sta::sta_to_db_net $net] getName] capacitance
+    }
+  }
+  close $handle
+  return $nets
+}
+
+# Only the detoured nets that carry a miss are routed again: in run 16's
+# trial, routing all 27 of outline A's detoured nets again did not
+# converge, and routing two (net5079 on the worst setup path and
+# u_m2.row_carry_q[32], whose driver was over its capacitance limit) did,
+# in five iterations.
+if {![info exists ::env(DETOUR_NETS)] || $::env(DETOUR_NETS) eq ""} {
+  set misses [nets_with_misses $out_dir]
+  set selected [dict create]
+  dict for {name entry} $detours {
+    if {[dict exists $misses $name]} {
+      dict set selected $name $entry
+      note [format "    %s carries a %s miss" $name [dict get $misses $name]]
+    }
+  }
+  set detours $selected
+  note [format "  detoured nets that carry a setup or capacitance miss: %d" [dict size $detours]]
+}
+
+# DETOUR_NETS, when set, limits the stage to the detoured nets it names
+if {[info exists ::env(DETOUR_NETS)] && $::env(DETOUR_NETS) ne ""} {
+  set named [dict create]
+  foreach name [regexp -all -inline {\S+} $::env(DETOUR_NETS)] {
+    if {![dict exists $detours $name]} {
+      error "eco_detour: DETOUR_NETS names $name, which is not a detoured signal net"
+    }
+    dict set named $name [dict get $detours $name]
+  }
+  set detours $named
+  note [format "  limited by DETOUR_NETS to %d nets" [dict size $detours]]
+}
+
 set changed [dict create]
 set kept 0
 foreach name [lsort [dict keys $detours]] {
@@ -182,11 +269,6 @@ write_db $out_dir/5_5_eco_detour.odb
 # ----------------------------------------------------------------------------
 
 extract_and_read $out_dir eco_detour
-set ::clock_tree_built 1
-foreach sdc $::env(SDC_FILES) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
 report_corner_slack $summary "after the detours, extracted"
 report_typical
 report_electrical "after the detours, extracted"
