@@ -145,7 +145,8 @@ foreach net [$block getNets] {
 note [format "  signal nets with a wire over 4 times their half perimeter: %d" [dict size $detours]]
 
 # Nets that carry a miss: the data nets of every path that misses setup at
-# the slow corner, and every net whose driver is over its capacitance limit
+# the slow corner, and every net whose driver is over its capacitance limit.
+# The names are the timer's, without the database's escapes.
 proc nets_with_misses {out_dir} {
   set nets [dict create]
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
@@ -163,9 +164,8 @@ proc nets_with_misses {out_dir} {
       if {!$data} {
         continue
       }
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
-        dict set nets [[sta::sta_to_db_net $net] getName] setup
+      foreach net [get_nets -quiet -of_objects $pin] {
+        dict set nets [get_full_name $net] setup
       }
     }
   }
@@ -180,9 +180,8 @@ proc nets_with_misses {out_dir} {
     if {$pin eq ""} {
       error "eco_detour: capacitance report names $name, which the timer does not find"
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-      dict set nets [[sta::sta_to_db_net $net] getName] capacitance
+    foreach net [get_nets -quiet -of_objects $pin] {
+      dict set nets [get_full_name $net] capacitance
     }
   }
   close $handle
@@ -198,9 +197,10 @@ if {![info exists ::env(DETOUR_NETS)] || $::env(DETOUR_NETS) eq ""} {
   set misses [nets_with_misses $out_dir]
   set selected [dict create]
   dict for {name entry} $detours {
-    if {[dict exists $misses $name]} {
+    set timer_name [string map {\\ ""} $name]
+    if {[dict exists $misses $timer_name]} {
       dict set selected $name $entry
-      note [format "    %s carries a %s miss" $name [dict get $misses $name]]
+      note [format "    %s carries a %s miss" $name [dict get $misses $timer_name]]
     }
   }
   set detours $selected
