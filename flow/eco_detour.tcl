@@ -152,9 +152,14 @@ proc nets_with_misses {out_dir} {
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
                       -group_path_count 1000 -endpoint_path_count 1] {
     set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
     set data 0
+    # The path's pins may come from the endpoint back to the launch clock's
+    # source: they are read from the clock to the endpoint, and only those
+    # from the startpoint on are data
     set pins [[$path_end path] pins]
-    if {[llength $pins] && [get_full_name [lindex $pins end]] eq $start} {
+    if {[llength $pins] && ([get_full_name [lindex $pins end]] eq $start
+                            || [get_full_name [lindex $pins 0]] eq $end)} {
       set pins [lreverse $pins]
     }
     foreach pin $pins {
@@ -164,8 +169,11 @@ proc nets_with_misses {out_dir} {
       if {!$data} {
         continue
       }
+      # A port's pin gives no net here (NULL)
       foreach net [get_nets -quiet -of_objects $pin] {
-        dict set nets [get_full_name $net] setup
+        if {$net ne "NULL"} {
+          dict set nets [get_full_name $net] setup
+        }
       }
     }
   }
@@ -181,7 +189,9 @@ proc nets_with_misses {out_dir} {
       error "eco_detour: capacitance report names $name, which the timer does not find"
     }
     foreach net [get_nets -quiet -of_objects $pin] {
-      dict set nets [get_full_name $net] capacitance
+      if {$net ne "NULL"} {
+        dict set nets [get_full_name $net] capacitance
+      }
     }
   }
   close $handle
