@@ -33,7 +33,9 @@
 # both were stopped there. The rectangles lie where the global route had
 # found no room. Routing outline A's two nets that carry a miss (net5079
 # and u_m2.row_carry_q[32]) went from 64 violations to 0 in five
-# iterations, and the slow corner's setup slack from -0.977 to -0.371 ns.
+# iterations, and the slow corner's setup slack from -0.977 to -0.371 ns;
+# with net588 and net5850 as well it did not converge, so the stage takes
+# the two longest detours that carry a miss.
 # DETOUR_NETS (a list of the database's net names), which make never sets,
 # picks the nets by hand instead.
 
@@ -215,6 +217,29 @@ if {![info exists ::env(DETOUR_NETS)] || $::env(DETOUR_NETS) eq ""} {
   }
   set detours $selected
   note [format "  detoured nets that carry a setup or capacitance miss: %d" [dict size $detours]]
+}
+
+# At most detour_max_nets of them, the longest detours first (wire less four
+# times the half perimeter): on run 16's outline A, the four nets that carry
+# a miss (net5079, u_m2.row_carry_q[32], net588 and net5850) routed again
+# together went from 165 violations to 119 and stayed there from the fifth
+# iteration to the eighth, where the stage was stopped; the first two alone
+# routed clean in five iterations.
+set detour_max_nets 2
+if {(![info exists ::env(DETOUR_NETS)] || $::env(DETOUR_NETS) eq "") && [dict size $detours] > $detour_max_nets} {
+  set ranked [lsort -real -decreasing -index 1 [lmap {name entry} $detours {
+    lassign $entry net length hpwl
+    list $name [expr {$length - 4 * $hpwl}]
+  }]]
+  set kept_nets [dict create]
+  foreach item [lrange $ranked 0 [expr {$detour_max_nets - 1}]] {
+    set name [lindex $item 0]
+    dict set kept_nets $name [dict get $detours $name]
+  }
+  foreach item [lrange $ranked $detour_max_nets end] {
+    note [format "    %s: left as it is (over %d nets, a shorter detour)" [lindex $item 0] $detour_max_nets]
+  }
+  set detours $kept_nets
 }
 
 # DETOUR_NETS, when set, limits the stage to the detoured nets it names
