@@ -5,10 +5,10 @@ Run 16: second pass trailing the soft symbols, new RTL freeze
 Run 16 lays out a new RTL freeze. The RTL changed in two places, both
 against the interface specification, and the sequencer's wait-limit
 compare was registered (section 1). It carries one flow change over run 15
-(section 2), and three more were made while it ran (sections 3.2 and
-3.4). The run is ``make -j2 THREADS=7 signoff`` at ``nice 5`` from a clean
+(section 2), and more were made while it ran (sections 3.2, 3.4 and
+3.6). The run is ``make -j2 THREADS=7 signoff`` at ``nice 5`` from a clean
 clone on an empty build folder; section 3 lists its starts and the stages
-that it reached, section 3.5 its sign-off.
+that it reached, sections 3.5 and 3.7 its sign-offs.
 
 1 RTL changes
 =============
@@ -155,6 +155,23 @@ was near its launch slack, so the step placed the same 4 cells as before.
      - tie cells without their padding placed again (section 3.4);
        ``make THREADS=7 gds-a`` and ``gds-b``: hold stage, fill, GDS; the
        sign-off of ``pcc`` started at 18:01, of ``pcc_narrow`` at 18:09
+   * - 19:48
+     - ``b3fd2af``
+     - detour stage after the hold stage (section 3.6); ``make THREADS=7
+       gds-a`` and ``gds-b``: both detour stages stopped at once
+   * - 19:56
+     - ``3dbcdce``
+     - the same; both stopped again
+   * - 20:11
+     - ``8cb07f3``
+     - outline A's detour stage routed four nets again and was stopped by
+       hand at 20:36; outline B's took none, and its sign-off (from 20:16)
+       was stopped with it
+   * - 20:37
+     - ``8943072``
+     - two nets at most: outline A's detour stage, fill and GDS, sign-off
+       from 20:59; outline B's stage took none, fill and GDS as before,
+       sign-off from 20:42
 
 Global route (``grt_summary.rpt``, slow corner):
 
@@ -361,8 +378,8 @@ no such cell. Neither outline had a hold miss, so no delay cell was added,
 and the figures after the stage are those above. The repair route itself
 still places diodes without the tie cells' padding.
 
-3.5 Sign-off
-------------
+3.5 Sign-off of the hold-stage layouts
+--------------------------------------
 
 ``signoff run signoff/pcc.toml --record -j 7`` and ``signoff run
 signoff/pcc_narrow.toml --record -j 7`` in the clone, on the layouts of
@@ -370,8 +387,8 @@ section 3.4 (``SIGNOFF FAIL pcc``: 25 passed, failed: clocks, open: slack,
 electrical; ``SIGNOFF OPEN pcc_narrow``: 27 passed, open: slack,
 electrical). The clone has no specification lock beside it, so the lock
 check had nothing to compare there (N/A); ``signoff lock`` in the project
-passes. Excerpts of both reports are in runs/excerpts_run16.rst and the
-recorded figures in runs/signoff.csv.
+passes. The excerpts in runs/excerpts_run16.rst and the figures in
+runs/signoff.csv are those of the later sign-off (section 3.7).
 
 Outline A's clocks check failed only on its pending row for port skew:
 nothing failed under it. ``clk``'s port registers now lie within 0.278 ns
@@ -452,33 +469,121 @@ Failing items and their causes, as read from the command's reports:
   against 341.5 fF on a net that the repair route laid with 2,696 um of
   wire for 190 um.
 
-3.6 Detours routed again: a trial
----------------------------------
+3.6 Detours routed again
+------------------------
 
 Both the incremental global route's guides and the ancestors' guides of
 ``net5079`` span about 1,060 by 980 um round the Kalman filter's
 multiplier (``eco_route.guide``), so the repair route follows them.
 ``flow/eco_detour.tcl``, written for this, takes the hold stage's
-database, finds every signal net with over four times its half perimeter
-of wire and over the half perimeter plus 200 um, destroys its wire and
-gives it guides round its pins' gcells widened by one gcell (met1 to
+database, destroys the wires of detoured signal nets (over four times
+their half perimeter of wire and over the half perimeter plus 200 um),
+gives each guides round its pins' gcells widened by one gcell (met1 to
 met4), unless they would reach over a macro or leave a pin unjoined, and
-routes again. Run by hand on copies of both hold-stage databases at 4
-threads (outline A: 27 nets routed again, 4 kept; outline B: 34 and 6),
-the detailed router's violations per iteration were:
+routes again.
+
+First, by hand on copies of both hold-stage databases at 4 threads, every
+detoured net (outline A: 27 nets routed again, 4 kept; outline B: 34 and
+6). The detailed router's violations per iteration:
 
 .. code-block:: text
 
    A: 1725 1370 1125 1122 1105 1105 1086 1085 1082
    B:  744  202  185  173  168  161  153  153  153
 
-Neither was converging to a clean route, and both were stopped at their
-ninth iteration, before the router wrote its report, so where the
-violations lay was not read. The make does not run the stage. The slew
-table above also shows that the detours carry few of the pins over their
-limit (73 of 965 on outline A): the larger share lies on other nets,
-short and long, so a mend of the detours alone would not clear the
-electrical check.
+Neither was converging, and both were stopped at their ninth iteration,
+before the router wrote its report, so where the violations lay was not
+read. The slew table of section 3.5 also shows that the detours carry few
+of the pins over their limit (73 of 965 on outline A): the larger share
+lies on other nets, short and long.
+
+Then, by hand on a copy of outline A's database at 4 threads, the two
+nets of outline A's sign-off misses (``DETOUR_NETS``): ``net5079`` on the
+worst setup path and ``u_m2.row_carry_q[32]``, whose driver was over its
+capacitance limit. Violations 64, 35, 32, 32 and 0 at the fifth
+iteration; the slow corner's setup slack went from -0.977 to -0.371 ns,
+TNS from -2.484 to -1.502 ns.
+
+The stage was then put into the make after the hold stage
+(``b3fd2af``), taking the detoured nets that carry a miss: the data nets
+of each path that misses setup at the slow corner, and each net whose
+driver is over its capacitance limit. Its first two starts stopped at once
+on faults of that selection, mended in ``3dbcdce`` (a path pin's
+database net not found) and ``8cb07f3`` (a port pin gives no net). Run
+alone on outline A's database, the selection then showed a third: the
+path's pins come from the endpoint back to the clock source, so the
+launch clock's nets had been taken for data and ``net5079`` missed, also
+mended in ``8cb07f3``. At ``8cb07f3`` it took four nets
+on outline A (``net5079``, ``u_m2.row_carry_q[32]``, ``net588``,
+``net5850``), and the router went 165, 114, 120, 120, 119, 119, 119, 119;
+it was stopped at the eighth iteration. Since ``8943072`` it takes at most
+the two longest detours (wire less four times the half perimeter) among
+them. Outline B has no detoured net that carries a miss, so the stage
+leaves it as it is.
+
+At ``8943072`` (``make THREADS=7 gds-a``), outline A's stage routed
+``net5079`` and ``u_m2.row_carry_q[32]`` again, leaving ``net588`` and
+``net5850``; violations 64, 35, 32, 32, 0, no antenna net, and on wires
+extracted after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - outline A
+     - setup WNS, ss
+     - setup TNS, ss
+     - slew pins
+     - capacitance pins
+   * - after the hold stage
+     - -0.977 ns
+     - -2.484 ns
+     - 981
+     - 6
+   * - after the detour stage
+     - -0.371 ns
+     - -1.502 ns
+     - 971
+     - 5
+
+Hold is unchanged (+0.152, +0.050, +0.028 ns at ss, tt and ff).
+
+3.7 Sign-off after the detour stage
+-----------------------------------
+
+``signoff run signoff/pcc_narrow.toml --record -j 7`` from 20:42 and
+``signoff run signoff/pcc.toml --record -j 7`` from 20:59 in the clone at
+``8943072``, each after ``make THREADS=7 gds-X``, with the pending rows of
+``057d054``, which key the same items as the rows now:
+
+- ``pcc``: SIGNOFF OPEN, 26 passed; open: slack, electrical (not
+  applicable: lock, as in section 3.5, frozen, rebuilt, levels, faults,
+  record). Setup at ss in func -0.371 ns on 8 endpoints (1.507 ns in all),
+  the four worst from ``u_frame_banks.sb_zero_stage2_reg`` into
+  ``u_subtractor.slots[N].word[19]_reg``, the first launched 1.18 ns after
+  its capture clock, with 9.7 ns from the register's output through 8
+  load-slew buffers, 23 wire buffers and 5 logic cells; hold +0.152,
+  +0.050 and +0.028 ns at ss, tt and ff; slew 971 pins over at ss, 164 at
+  tt, 47 at ff, the worst ``u_m2.p[10]_reg/D`` (2.277 ns at ss) on
+  ``net5884``, a detour (2,944 um of wire for 213 um) that carries no
+  other miss; capacitance 5 pins over at every corner, all read-data pins
+  of ``u_state0`` (section 3.3), worst ``dout1[25]`` 99.23 fF at ss. Port
+  skew 0.278 ns, clock slew 125 ps, IR 0.068%, power 163.25 mW, no DRC
+  marker.
+- ``pcc_narrow``: the detour stage took no net, and the layout is that of
+  section 3.5 (the picture written by the fill stage is byte for byte the
+  same); SIGNOFF OPEN, 27 passed, with the same figures as there.
+
+``scripts/slew_nets.tcl`` on outline A after the detour stage: 960 cell
+pins over at ss in the func report on 349 nets, 627 under 0.6 ns, 289 at
+0.6 to 1.0 ns and 44 over 1.0 ns; 69 on 9 detoured nets; by their net's
+wire 374 on nets under 300 um, 259 on nets of 300 to 1,000 um and 327 on
+nets over 1,000 um.
+
+``make THREADS=2 own-checks`` and ``make THREADS=2 views check-views`` in
+the clone on these layouts: own checks 0 failed (the same chains, pins and
+floorplan results as in section 3.5) and the view check passed on both
+outlines.
 
 4 Bench
 =======

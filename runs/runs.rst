@@ -689,3 +689,39 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - A 1,082, B 153 (router, iteration 9, stopped)
      - 27 and 34 nets routed again; not converging; not taken
+   * - 16
+     - closure_run16
+     - trial: outline A's two detoured nets of its misses routed again by hand (section 3.6)
+     - -0.371 (extracted)
+     - -1.502
+     - +0.152 (ss)
+     - --
+     - 0 (router, iteration 5)
+     - 971 slew and 5 capacitance pins at ss
+   * - 16
+     - closure_run16
+     - detour stage in the make (``8cb07f3``), outline A, four nets that carry a miss
+     - --
+     - --
+     - --
+     - --
+     - 119 (router, iteration 8, stopped)
+     - 165, 114, 120, 120, 119, 119, 119, 119; since ``8943072`` two nets at most
+   * - 16
+     - closure_run16
+     - outline A: detour stage (``8943072``, two nets), fill, GDS, ``signoff run --record``
+     - -0.371
+     - -1.507
+     - +0.028 (ff)
+     - --
+     - 0 (kit deck)
+     - SIGNOFF OPEN, 26 passed (open slack, electrical); 971 slew and 5 capacitance pins at ss; port skew 0.278 ns, clock slew 125 ps
+   * - 16
+     - closure_run16
+     - outline B: detour stage (``8943072``, no net), fill, GDS, ``signoff run --record``
+     - -0.429
+     - -2.429
+     - +0.047 (ff)
+     - --
+     - 0 (kit deck)
+     - SIGNOFF OPEN, 27 passed; the layout of the earlier sign-off

@@ -6,14 +6,14 @@ pcc,core_area_um2,7.51295e+06
 pcc,die_area_um2,7.63671e+06
 pcc,excepted_endpoints,552
 pcc,exceptions,24
-pcc,hold_slack_ns,0.02778
+pcc,hold_slack_ns,0.027651
 pcc,max_delays_ns,12.5
 pcc,period_ns,12.5
-pcc,power_mw,163.256
-pcc,setup_slack_ns,-0.977309
+pcc,power_mw,163.247
+pcc,setup_slack_ns,-0.371314
 pcc,synth_cells,82823
 pcc,timed_endpoints,45368
-pcc,wire_length_um,4.56763e+06
+pcc,wire_length_um,4.56134e+06
 pcc_narrow,bench_backpressure_cycles,8.632
 pcc_narrow,bench_sample_cycles,8
 pcc_narrow,cell_area_um2,925289

@@ -11,8 +11,8 @@ from one frozen scan-inserted netlist.
 
 ![Outline A after detailed routing and fill: frame banks in two rows at the north-west, soft-symbol banks to the south, state banks in a column to the east, signal wires on met1 to met4](doc/images/run16_final_a.png)
 
-Outline A after detailed routing, the repair stage and fill (run 16, RTL
-freeze `d443fe2`), 3487 x 2190 um.
+Outline A after detailed routing, the repair stage and fill (run 16 at
+`8943072`, RTL freeze `d443fe2`), 3487 x 2190 um.
 
 The picture is written by flow/finish.tcl and scaled to 720 pixels with
 ImageMagick; doc/images also holds run 16's outline B
@@ -36,25 +36,25 @@ both cases that fail on the previous freeze.
 
 Run 16 (runs/closure_run16.rst) laid out this freeze with the make's own
 commands from a clean clone on an empty build folder, restarted from its
-saved stages (record, section 3), with the flow of `28b1257` and the hold
-stage (flow/eco_hold.tcl) of `62989d6`. Each level was then judged by
-`signoff run --record`:
+saved stages (record, section 3), with the flow of `8943072`: the same
+stages as `28b1257`, the hold stage of `62989d6`, and the detour stage
+(flow/eco_detour.tcl), which routes again the two longest detours that
+carry a sign-off miss. Each level was then judged by `signoff run
+--record`:
 
 | level | verdict (run 16) | failing items |
 |---|---|---|
-| `pcc` (outline A) | SIGNOFF FAIL, 25 passed | setup -0.977 ns at ss in func (a route detour into the Kalman filter's multiplier); slew at every corner in both modes (981 pins at ss), capacitance (6 pins at ss); the clocks check failed only on a pending row under which nothing failed any more |
-| `pcc_narrow` (outline B) | SIGNOFF OPEN, 27 passed | setup -0.429 ns at ss in func (`ref_valid` into the sequencer's write logic); slew at every corner in both modes (833 pins at ss), capacitance (2 pins at ss) |
+| `pcc` (outline A) | SIGNOFF OPEN, 26 passed | setup -0.371 ns at ss in func (`u_frame_banks.sb_zero_stage2_reg` into the subtractor's slots); slew at every corner in both modes (971 pins at ss), capacitance (5 read-data pins of `u_state0`) |
+| `pcc_narrow` (outline B) | SIGNOFF OPEN, 27 passed | setup -0.429 ns at ss in func (`ref_valid` into the sequencer's write logic); slew at every corner in both modes (833 pins at ss), capacitance (2 read-data pins of `u_state0`) |
 
-With signoff/pending as it stands now (one row per failing item, the row
-for outline A's port skew removed), `signoff run --only
-slack,electrical,clocks` on the same layouts gives OPEN for slack and
-electrical on both levels and PASS for clocks (record, section 3.5). DRC
-with the kit's deck (no marker), LVS, equivalence, gate-level simulation,
-antenna, routing, IR (0.068%), power, placement, macros, clocks and hold
-at every corner pass on both outlines, as do the own checks (`make
-own-checks`) and the hand-off views' read-back check (`make check-views`)
-on run 16's layouts. Release 1.0 is commit `7f33caa` (run 10, SIGNOFF FAIL
-on both levels, runs/closure_run11.rst).
+OPEN means that every failing item stands in signoff/pending; nothing is
+signed off. DRC with the kit's deck (no marker), LVS, equivalence,
+gate-level simulation, antenna, routing, IR (0.068%), power, placement,
+macros, clocks and hold at every corner pass on both outlines, as do the
+own checks (`make own-checks`) and the hand-off views' read-back check
+(`make check-views`) on these layouts. Before the detour stage, outline
+A's sign-off gave -0.977 ns (record, section 3.5). Release 1.0 is commit
+`7f33caa` (run 10, SIGNOFF FAIL on both levels, runs/closure_run11.rst).
 
 Closed:
 
@@ -80,25 +80,23 @@ signoff/pending (attempts in runs/closure_run11.rst section 5,
 runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
 8, runs/closure_run16.rst sections 3.4 to 3.6):
 
-- setup at ss in func: outline A -0.977 ns on 9 endpoints, the worst
-  through `net5079`, which the repair route laid with 3,965 um of wire for
-  a half perimeter of 116 um, the next (-0.372 ns) from
-  `u_frame_banks.sb_zero_stage2_reg` into the subtractor's slots, launched
-  1.18 ns after its capture clock; outline B -0.429 ns on 12 endpoints,
-  from `ref_valid` into the sequencer's write logic after its 6.2 ns input
-  budget
+- setup at ss in func: outline A -0.371 ns on 8 endpoints, the four worst
+  from `u_frame_banks.sb_zero_stage2_reg` into the subtractor's slots,
+  the first launched 1.18 ns after its capture clock, with 31 buffers in
+  its data path; outline B
+  -0.429 ns on 12 endpoints, from `ref_valid` into the sequencer's write
+  logic after its 6.2 ns input budget
 - slew and capacitance at every corner (run 16): of the cell pins over
   their slew limit at ss, 65% on outline A and 79% on outline B are within
   0.1 ns of it; the worst are on nets that the repair route laid over four
-  times their half perimeter (31 changed nets on outline A, 37 on outline
-  B) and on nets of over 1,000 um. Routing those detours again inside
-  their pins' rectangle (flow/eco_detour.tcl, outside the make, run at
-  `29ebb2d`) did not converge in the detailed router (record, section
-  3.6). The read-data pins of `u_state0` carry up to 99 fF against 27.56
-  fF: the global route sends their nets along the macro's top edge
-  (record, section 3.3). The repair route places diodes without the tie
-  cells' padding, which the hold stage then restores (record, section
-  3.4)
+  times their half perimeter, and on nets of over 1,000 um. The detour
+  stage routes again only the two longest detours that carry a miss:
+  routing every detour again, or outline A's four that carry a miss, did
+  not converge in the detailed router (record, section 3.6). The
+  read-data pins of `u_state0` carry up to 99 fF against 27.56 fF: the
+  global route sends their nets along the macro's top edge (record,
+  section 3.3). The repair route places diodes without the tie cells'
+  padding, which the hold stage then restores (record, section 3.4)
 - the global-route stage's antenna repair sends nets round crowded areas
   (run 16's outline B: one net of a wire-repeater chain into `u_state1`
   drives 0.62 pF after it)
@@ -125,13 +123,13 @@ sign-off 94 s and 35 s).
 
 Each target from the requirements against the figure measured, on the
 current RTL freeze (`d443fe2`). Layout figures are run 16's
-(runs/closure_run16.rst, section 3.5; runs/signoff.csv from its `signoff
+(runs/closure_run16.rst, section 3.7; runs/signoff.csv from its `signoff
 run --record`; runs/excerpts_run16.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | A: -0.977 ns; B: -0.429 ns (missed) | run 16 |
-| hold, every corner | >= 0 | A: +0.151 (ss), +0.050 (tt), +0.028 ns (ff); B: +0.200, +0.094, +0.047 ns | run 16 |
+| core clock, slow corner (ss, 1.60 V, 100 C), 5% OCV | 12.5 ns, WNS >= 0 | A: -0.371 ns; B: -0.429 ns (missed) | run 16 |
+| hold, every corner | >= 0 | A: +0.152 (ss), +0.050 (tt), +0.028 ns (ff); B: +0.200, +0.094, +0.047 ns | run 16 |
 | sustained throughput | <= 8.0 cycles per sample | 8.000 | bench `workload` |
 | decoder within half a block period, every symbol used | no `sts_late`; at 10 Msps every pair accepted in the cycle after its valids rise | last symbol 2040 cycles after the last first-pass sample at 10 Msps: no `sts_late`, no pair held; 1989 cycles at peak input: no `sts_late`, 8.000 cycles per sample | bench `phase_noise`, `backpressure` |
 | starting utilization, outline A / B | 44% / 48% | 44.00% / 48.00% | floorplan, run 16 |
@@ -141,9 +139,9 @@ run --record`; runs/excerpts_run16.rst).
 | scan chains | 8, chain 7 on `ring_clk` | 4 x 1491 + 3 x 1492 + 55, all shift on both final netlists | run 16 (own checks) |
 | static IR drop per rail | <= 3% | A and B: 0.068% (signoff ir) | run 16 |
 | DRC, kit deck | no marker | A: none; B: none | run 16 |
-| slew, capacitance | within the SDC's and Liberty's limits | A: 981 slew and 6 capacitance pins over at ss; B: 833 and 2 (missed) | run 16 |
+| slew, capacitance | within the SDC's and Liberty's limits | A: 971 slew and 5 capacitance pins over at ss; B: 833 and 2 (missed) | run 16 |
 | clock checks (port skew 0.5 ns, clock slew 150 ps) | met | A: port skew 0.278 ns, clock slew 125 ps; B: 0.353 ns, 117 ps | run 16 |
-| power at the workload's activity | reported | A: 163.26 mW; B: 162.55 mW (signoff power, 4 mW per macro) | run 16 |
+| power at the workload's activity | reported | A: 163.25 mW; B: 162.55 mW (signoff power, 4 mW per macro) | run 16 |
 | signals on met1 to met4 | met5 kept free | signoff routing passes | run 16 |
 | cells | 83,000 planned | 82,823 synthesized (signoff size) | run 16 |
 
