@@ -689,3 +689,7 @@ sign-off 138 s and 67 s).
 On ``9854510`` (run 16's sign-off records), beside a repair trial of
 outline A: 4 passed, 0 failed (function checks 247 s, flow to global
 placement 334 s, early sign-off 94 s and 35 s).
+
+On ``759eeae`` (the sign-off after the detour stage): 4 passed, 0 failed
+(function checks 263 s, flow to global placement 384 s, early sign-off
+105 s and 41 s).

@@ -78,14 +78,13 @@ Closed:
 Open, each failing item of run 16 with its figure and cause in
 signoff/pending (attempts in runs/closure_run11.rst section 5,
 runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
-8, runs/closure_run16.rst sections 3.4 to 3.6):
+8, runs/closure_run16.rst sections 3.4 to 3.7):
 
 - setup at ss in func: outline A -0.371 ns on 8 endpoints, the four worst
   from `u_frame_banks.sb_zero_stage2_reg` into the subtractor's slots,
   the first launched 1.18 ns after its capture clock, with 31 buffers in
-  its data path; outline B
-  -0.429 ns on 12 endpoints, from `ref_valid` into the sequencer's write
-  logic after its 6.2 ns input budget
+  its data path; outline B -0.429 ns on 12 endpoints, from `ref_valid`
+  into the sequencer's write logic after its 6.2 ns input budget
 - slew and capacitance at every corner (run 16): of the cell pins over
   their slew limit at ss, 65% on outline A and 79% on outline B are within
   0.1 ns of it; the worst are on nets that the repair route laid over four
@@ -115,9 +114,9 @@ runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`9854510` with an empty HOME and 4 threads: 4 passed, 0 failed (sign-off
-function checks 247 s, flow to global placement of outline A 334 s, early
-sign-off 94 s and 35 s).
+`759eeae` with an empty HOME and 4 threads: 4 passed, 0 failed (sign-off
+function checks 263 s, flow to global placement of outline A 384 s, early
+sign-off 105 s and 41 s). Later commits change only the README and the run 16 record.
 
 ## Targets and results
 
