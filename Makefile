@@ -29,7 +29,9 @@ ABC_TARGET_PS ?= 10000
 
 SRAMS       := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-VIEWS       := $(foreach sram,$(SRAMS),$(VIEW_DIR)/$(sram).lef $(VIEW_DIR)/$(sram).lib)
+VIEWS       := $(foreach sram,$(SRAMS),$(VIEW_DIR)/$(sram).lef $(VIEW_DIR)/$(sram).lib) \
+               $(VIEW_DIR)/sky130_fd_sc_hd.lef
+CELL_LEF    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 COMMON      := flow/common.tcl
 SETTINGS    := flow/settings.tcl
 CORNERS     := flow/corners.tcl
@@ -43,6 +45,7 @@ STAGE_ENV   := OUT_DIR=$(BUILD) VIEW_DIR=$(VIEW_DIR) THREADS=$(THREADS)
 .PHONY: all synth scan floorplan-a floorplan-b pdn-a pdn-b place-a place-b \
   cts-a cts-b grt-a grt-b route-a route-b eco-a eco-b final-a final-b gds-a gds-b \
   ci-flow check-floorplan check-global check-scan check-xprop check-pins own-checks \
+  check-antenna-cases check-antenna-a check-antenna-b \
   signoff clean-flow FORCE
 
 all: gds-a gds-b
@@ -117,6 +120,19 @@ $(VIEW_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 $(VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# The cell LEF copy takes the gate area off the antenna diode's pin. The
+# kit's LEF gives sky130_fd_sc_hd__diode_2/DIODE 0.4347 um2 of gate besides
+# its diffusion, and the antenna check adds the gate area of every pin on a
+# net, so each diode that the repair placed lowered the net's ratio as if a
+# gate had been added. The diode's layout has diffusion and no gate.
+$(VIEW_DIR)/sky130_fd_sc_hd.lef: $(CELL_LEF)
+	@mkdir -p $(@D)
+	sed -e '/^MACRO sky130_fd_sc_hd__diode_2$$/,/^END sky130_fd_sc_hd__diode_2$$/{/ANTENNAGATEAREA/d}' $< > $@
+	@grep -A12 '^MACRO sky130_fd_sc_hd__diode_2$$' $@ | grep -q ANTENNADIFFAREA \
+	  || { echo "$@: diode_2 has no diffusion area"; rm -f $@; exit 1; }
+	@if grep -A12 '^MACRO sky130_fd_sc_hd__diode_2$$' $@ | grep -q ANTENNAGATEAREA; then \
+	  echo "$@: diode_2 keeps a gate area"; rm -f $@; exit 1; fi
 
 # Abutted cell pairs that break the kit's npc.2 rule, from its cell layouts
 $(VIEW_DIR)/npc_pairs.txt: flow/npc_pairs.py
@@ -249,6 +265,18 @@ check-pins: $(BUILD)/a/final.odb $(BUILD)/b/final.odb
 	A_ODB=$(BUILD)/a/final.odb B_ODB=$(BUILD)/b/final.odb VIEW_DIR=$(VIEW_DIR) \
 	  openroad -no_init -no_splash -exit scripts/compare_pins.tcl
 
+# Antenna ratios on the streamed layout, the kit's cell and SRAM layouts
+# included (scripts/gds_antenna.py); its cases first
+check-antenna-cases:
+	$(PYTHON) tests/antenna/run_cases.py $(BUILD)/checks/antenna_cases
+
+check-antenna-%: $(BUILD)/%/final.gds
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/gds_antenna.py $< $(BUILD)/$*/final.def $(BUILD)/$*/gds_antenna.rpt \
+	  > $(BUILD)/checks/gds_antenna_$*.log 2>&1; status=$$?; \
+	  cat $(BUILD)/checks/gds_antenna_$*.log; tail -n 1 $(BUILD)/$*/gds_antenna.rpt 2>/dev/null; \
+	  test $$status -eq 0
+
 check-final-%: $(BUILD)/%/final.odb
 	$(STAGE_ENV) OUTLINE=$* ODB=$< NETLIST=$(BUILD)/scan.v $(OPENROAD) scripts/check_floorplan.tcl \
 	  | tee $(BUILD)/$*/check_final.rpt | grep -E '^(PASS|FAIL)|passed|FAILED'; \
@@ -256,7 +284,8 @@ check-final-%: $(BUILD)/%/final.odb
 
 own-checks:
 	@failed=0; \
-	for target in check-scan check-xprop check-pins check-final-a check-final-b; do \
+	for target in check-scan check-xprop check-pins check-final-a check-final-b \
+	    check-antenna-cases check-antenna-a check-antenna-b; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; failed=$$((failed + 1)); }; \
 	done; \
 	echo "own checks: $$failed failed"; test $$failed -eq 0

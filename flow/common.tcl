@@ -9,11 +9,12 @@ set srams     {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 
 # Physical views
 # The SRAM LEFs are run-time copies with a gate area on every input pin, so
-# that antenna repair sees the nets into the macros.
+# that antenna repair sees the nets into the macros. The cell LEF is a
+# run-time copy whose antenna diode has diffusion and no gate area (Makefile).
 proc read_kit_views {} {
   global cell_dir view_dir srams
   read_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-  read_lef $cell_dir/lef/sky130_fd_sc_hd.lef
+  read_lef $view_dir/sky130_fd_sc_hd.lef
   foreach sram $srams {
     read_lef $view_dir/$sram.lef
   }
