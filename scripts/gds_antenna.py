@@ -176,9 +176,16 @@ def read_def(def_file, gds_layout):
     config.map_file = os.path.join(pdk, "libs.tech", "klayout", "tech",
                                    "sky130A.map")
     config.read_lef_with_def = False
+    # Only the DEF's wires are read for names; the LEFs give the cells'
+    # outlines, so that none is made up
     config.lef_files = [
         os.path.join(pdk, "libs.ref", "sky130_fd_sc_hd", "techlef",
-                     "sky130_fd_sc_hd__nom.tlef")]
+                     "sky130_fd_sc_hd__nom.tlef"),
+        os.path.join(pdk, "libs.ref", "sky130_fd_sc_hd", "lef",
+                     "sky130_fd_sc_hd.lef")] + [
+        os.path.join(pdk, "libs.ref", "sky130_sram_macros", "lef", name + ".lef")
+        for name in ("sky130_sram_2kbyte_1rw1r_32x512_8",
+                     "sky130_sram_1kbyte_1rw1r_32x256_8")]
     config.dbu = gds_layout.dbu
     config.net_property_name = 1
     config.produce_cell_outlines = False
