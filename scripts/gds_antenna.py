@@ -114,17 +114,27 @@ def check_level(layout, level):
     l2n.connect(regions["licon"], regions["li1"])
     l2n.extract_netlist()
     metal = regions[level]
+    found, worst = over_limit(l2n, gate, sd, metal, level, 1.0)
+    # The same at half the limit, for the margin of the worst conductor
+    _, worst = over_limit(l2n, gate, sd, metal, level, 0.5)
+    return found, l2n, metal, worst
+
+
+def over_limit(l2n, gate, sd, metal, level, share):
+    """Conductors over share x the limit, and the largest ratio over
+    limit among them (0 when there is none)."""
     base, offset, slope = LIMITS[level]
     thickness = THICKNESS[level]
     found = []
+    worst = 0.0
     # Conductors with diffusion: limit offset + slope * d
     texts = db.Texts()
-    l2n.antenna_check(gate, 1.0, 0.0, metal, 0.0, thickness, offset,
-                      [[sd, slope]], texts)
+    l2n.antenna_check(gate, 1.0, 0.0, metal, 0.0, thickness, offset * share,
+                      [[sd, slope * share]], texts)
     # Conductors without diffusion: limit base; a conductor with any
     # diffusion is left to the first pass
     texts_bare = db.Texts()
-    l2n.antenna_check(gate, 1.0, 0.0, metal, 0.0, thickness, base,
+    l2n.antenna_check(gate, 1.0, 0.0, metal, 0.0, thickness, base * share,
                       [sd], texts_bare)
     seen = set()
     for text in list(texts.each()) + list(texts_bare.each()):
@@ -142,12 +152,13 @@ def check_level(layout, level):
         if key in seen:
             continue
         seen.add(key)
-        if ratio <= lim:
+        worst = max(worst, ratio / lim)
+        if ratio <= lim * share:
             # the first pass's linear limit is below the table's for
             # diffusion under 0.0225 um2; the table decides
             continue
-        found.append((ratio, lim, gate_area, diff_area, side, point, l2n))
-    return found, l2n, metal
+        found.append((ratio, lim, gate_area, diff_area, side, point))
+    return found, worst
 
 
 def net_names(def_layout, level, region, dbu):
@@ -226,11 +237,12 @@ def main():
     def_layout = read_def(def_file, layout) if def_file != "-" else None
     dbu = layout.dbu
     lines = []
+    summary = []
     total = 0
     for level in levels:
-        found, l2n, metal = check_level(layout, level)
+        found, l2n, metal, worst = check_level(layout, level)
         found.sort(key=lambda f: -(f[0] / f[1]))
-        for ratio, lim, gate_area, diff_area, side, point, _ in found:
+        for ratio, lim, gate_area, diff_area, side, point in found:
             net = l2n.probe_net(metal, point)
             names = []
             if net is not None and def_layout is not None:
@@ -241,12 +253,17 @@ def main():
                 point.x * dbu, point.y * dbu,
                 " ".join(names) if names else "(no routed net)"))
         total += len(found)
-        print("%s: %d conductors over the limit" % (level, len(found)), flush=True)
+        margin = ("worst conductor at %.0f%% of its limit" % (100 * worst)
+                  if worst else "none at half its limit or more")
+        summary.append("%s: %d conductors over the limit, %s" % (level, len(found), margin))
+        print(summary[-1], flush=True)
     with open(report, "w") as handle:
         handle.write("# antenna ratios on %s, net names from %s\n" % (gds_file, def_file))
         handle.write("# levels: %s\n" % " ".join(levels))
         handle.write("# level ratio limit gate_um2 diff_um2 side_um2 x_um y_um nets\n")
         for line in lines:
+            handle.write(line + "\n")
+        for line in summary:
             handle.write(line + "\n")
         handle.write("conductors over the limit: %d\n" % total)
     sys.exit(1 if total else 0)

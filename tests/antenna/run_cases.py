@@ -93,7 +93,7 @@ def run_check(gds, report, level):
     ratios = []
     if os.path.isfile(report):
         for line in open(report):
-            if line.startswith(level + " "):
+            if line.startswith(level + " ") and not line.startswith(level + ": "):
                 ratios.append(float(line.split()[1]))
     return result.returncode, ratios, result.stdout
 
