@@ -725,3 +725,21 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 0 (kit deck)
      - SIGNOFF OPEN, 27 passed; the layout of the earlier sign-off
+   * - 17
+     - closure_run17
+     - outline B, cell LEF copy without the diode's gate area (``eb092ec``): global route and antenna repair
+     - -3.994
+     - -15.027
+     - -0.096 (fast)
+     - 2 tracks (before antenna repair)
+     - --
+     - 2,709 diodes and 244 jumpers; 11 nets over in OpenROAD's check after it
+   * - 17
+     - closure_run17
+     - outline B: detailed route (30 iterations) and two antenna rounds
+     - --
+     - --
+     - --
+     - --
+     - 618 (router)
+     - no net over in OpenROAD's check; streamed GDS: no conductor over on li1 to met5, worst 89% of the limit

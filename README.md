@@ -48,13 +48,43 @@ carry a sign-off miss. Each level was then judged by `signoff run
 | `pcc_narrow` (outline B) | SIGNOFF OPEN, 27 passed | setup -0.429 ns at ss in func (`ref_valid` into the sequencer's write logic); slew at every corner in both modes (833 pins at ss), capacitance (2 read-data pins of `u_state0`) |
 
 OPEN means that every failing item stands in signoff/pending; nothing is
-signed off. DRC with the kit's deck (no marker), LVS, equivalence,
-gate-level simulation, antenna, routing, IR (0.068%), power, placement,
-macros, clocks and hold at every corner pass on both outlines, as do the
-own checks (`make own-checks`) and the hand-off views' read-back check
+signed off. Run 16's antenna verdicts do not stand: its flow read the
+kit's cell LEF, which gives the antenna diode's pin a gate area, so the
+flow's repair and OpenROAD's antenna check counted each diode as gate,
+and outline B's GDS holds conductors over the technology LEF's limit
+(section "Antennas" below). DRC with the kit's deck (no marker), LVS, equivalence,
+gate-level simulation, routing, IR (0.068%), power, placement,
+macros, clocks and hold at every corner pass on both outlines, as did the
+own checks of run 16 (`make own-checks`, before the GDS antenna check was
+added to them) and the hand-off views' read-back check
 (`make check-views`) on these layouts. Before the detour stage, outline
 A's sign-off gave -0.977 ns (record, section 3.5). Release 1.0 is commit
 `7f33caa` (run 10, SIGNOFF FAIL on both levels, runs/closure_run11.rst).
+
+### Antennas
+
+The kit's cell LEF gives the antenna diode's pin
+(`sky130_fd_sc_hd__diode_2/DIODE`) 0.4347 um2 of gate area besides its
+diffusion. OpenROAD's antenna check, which the flow's repair uses, adds
+the gate area of every pin on a conductor, so each diode that the repair placed counted as gate, and a net
+read as mended while its metal over its real gates stayed over the
+technology LEF's limit. On outline B laid out by the flow of `4f5dad2` and
+streamed to GDS, eight conductors were measured over (up to 9455 against 3919 on met4), though its
+sign-off, which reads the routed database, passed antenna. Since `eb092ec` every stage reads a run-time copy
+of the cell LEF in which the diode has its diffusion and no gate area
+(runs/closure_run17.rst, sections 1 and 2).
+
+OpenROAD's check still sees the SRAMs only through their LEF copies
+(0.06 um2 of gate on each input, no diffusion on the outputs). The own
+check `scripts/gds_antenna.py` (`make check-antenna-a`,
+`check-antenna-b`, part of `make own-checks`) measures the streamed GDS,
+the kit's cell and SRAM layouts included: each of li1 and met1 to met5
+joined only up to that layer, gate and diffusion as drawn, side area
+against the technology LEF's table. Its six drawn cases (`make
+check-antenna-cases`, a step of continuous integration) give the expected
+verdict each. Measured inside the SRAMs' layouts, each input reaches 0.6
+um2 of gate and at most 114 um2 of met3 side area, so the LEF copies'
+0.06 um2 is the stricter figure (record, section 1).
 
 Closed:
 
@@ -69,8 +99,8 @@ Closed:
   (runs/mutants.rst, with the assumptions of each proof and the tasks
   left undecided)
 - layout of the current freeze on both outlines (run 16): DRC, LVS,
-  equivalence, gatesim, antenna, routing, IR, power, placement, macros,
-  clocks and hold, the own checks and the hand-off views
+  equivalence, gatesim, routing, IR, power, placement, macros, clocks and
+  hold, the own checks of run 16 and the hand-off views
 - port skew of `clk` on outline A: 0.278 ns against 0.5 ns (run 16; 0.679
   ns in run 15), since the repair stage's port-register step counts the
   scan chains' end registers
@@ -96,6 +126,15 @@ runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
   global route sends their nets along the macro's top edge (record,
   section 3.3). The repair route places diodes without the tie cells'
   padding, which the hold stage then restores (record, section 3.4)
+- antenna ratios on the GDS: outline B is being laid out again with the
+  corrected LEF copy (run 17, runs/closure_run17.rst). Its routed database
+  after the main detailed route and its antenna rounds, streamed to GDS,
+  has no conductor over its limit on any layer (worst 89% of the limit,
+  on met1 and met3), but its route left 618 violations (run 16: 52) for
+  the repair stage, and the run had not reached its final layout or
+  sign-off when this README was written, so the fault stays open on
+  outline B. Outline A was not laid out again, and its run 16 GDS was not
+  measured by the own check, so the same fault may stand in it
 - the global-route stage's antenna repair sends nets round crowded areas
   (run 16's outline B: one net of a wire-repeater chain into `u_state1`
   drives 0.62 pF after it)
@@ -114,9 +153,10 @@ runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`759eeae` with an empty HOME and 4 threads: 4 passed, 0 failed (sign-off
-function checks 263 s, flow to global placement of outline A 384 s, early
-sign-off 105 s and 41 s). Later commits change only the README and the run 16 record.
+`1c09d71` with an empty HOME and 3 threads: 5 passed, 0 failed (sign-off
+function checks 323 s, GDS antenna check cases 2 s, flow to global
+placement of outline A 360 s, early sign-off 106 s and 49 s). Later
+commits change only the README and the run records.
 
 ## Targets and results
 
@@ -152,6 +192,7 @@ run --record`; runs/excerpts_run16.rst).
 | tb/ | self-checking top-level testbench |
 | model/ | bit-exact reference model and the generator of the bench vectors |
 | tests/cases/ | bench vectors written by model/gen_cases.py |
+| tests/antenna/ | drawn cases of the GDS antenna check |
 | constraints/ | SDC files by mode (`func`, `shift`) and for the flow |
 | flow/ | implementation scripts, one Tcl script per stage |
 | scripts/ | the project's own checks |
@@ -173,7 +214,7 @@ The test command, which continuous integration runs, is:
     bash .ci/run
 
 It runs `signoff run signoff/pcc.toml --only
-lock,design,bench,mutants,coverage`, the flow through global placement of
+lock,design,bench,mutants,coverage`, the GDS antenna check's drawn cases, the flow through global placement of
 outline A (without timing-driven weights) with its floorplan and scan check,
 and `signoff run --early` on both levels. The flow fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
@@ -184,7 +225,8 @@ unconnected supply. Other targets:
     make gds-a gds-b         # clock tree, routing, fill and GDS of each outline
     make gds-b ECO=0         # the same without the post-route repair stage (the default runs it)
     make views check-views   # hand-off views of both outlines and their read-back check
-    make own-checks          # scan shift, X check, pin comparison, floorplan checks
+    make own-checks          # scan shift, X check, pin comparison, floorplan checks, GDS antenna ratios
+    make check-antenna-cases # the GDS antenna check on its six drawn layouts
     make signoff             # both outlines to GDS, the sign-off command, own checks
     python3 model/gen_cases.py   # regenerate the bench vectors and model figures
 
