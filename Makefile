@@ -45,7 +45,7 @@ STAGE_ENV   := OUT_DIR=$(BUILD) VIEW_DIR=$(VIEW_DIR) THREADS=$(THREADS)
 .PHONY: all synth scan floorplan-a floorplan-b pdn-a pdn-b place-a place-b \
   cts-a cts-b grt-a grt-b route-a route-b eco-a eco-b final-a final-b gds-a gds-b \
   ci-flow check-floorplan check-global check-scan check-xprop check-pins own-checks \
-  check-antenna-cases check-antenna-a check-antenna-b \
+  check-antenna-cases \
   signoff clean-flow FORCE
 
 all: gds-a gds-b
