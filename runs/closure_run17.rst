@@ -134,19 +134,37 @@ met1 to met5. Measured again with ``1c09d71``, which also reads each
 layer's worst conductor: met1 89%, met2 78%, met3 89% and met4 88% of
 their limits; none reaches half its limit on li1 or met5. The eight nets of section 1 belong to a layout of another
 run and have no counterpart by name here.
+6 Repair stages, final layout and state at the end of this session
+==================================================================
 
-6 State at the end of this session
-==================================
+The repair stage (``flow/eco.tcl``) routed 6,700 nets again; its route
+(``flow/eco_drt.tcl``) ended with no violation, and its antenna rounds
+went from 38 nets to 1 to none in OpenROAD's check. The hold and detour
+stages' checks named no net (``eco_hold_antennas_0.rpt``,
+``eco_detour_antennas_0.rpt``). The detour stage routed
+``u_state1.wdata0[20]`` and ``[7]`` again. The flow's figures after it,
+on its own extraction (``eco_detour_summary.rpt``): setup -1.047 ns (TNS
+-1.854 ns) at the slow corner, hold +0.198 / +0.029 ns (slow / fast), 896
+pins over their slew limit and 3 over their capacitance limit. Setup is
+0.63 ns worse than run 16's outline B at the same stage (-0.421 ns). Fill
+and GDS ended at 19:47 (``doc/images/run17_final_b.png``).
 
-At 19:05 the make (``make THREADS=12 gds-b``) was in outline B's repair
-stage's route (``flow/eco_drt.tcl``, started 18:50). The hold stage, the
-detour stage, fill, GDS and ``signoff run signoff/pcc_narrow.toml
---record -j 12`` follow in the same chain. None of them had run when this
-record was written, so run 17 has no final layout, no sign-off and no GDS
-antenna figure of a final layout yet; outline B's sign-off figures in the
-README and signoff/pending are still run 16's.
+GDS antenna check on ``final.gds`` (``make check-antenna-b``, commit
+``bdfa459``): started at 19:56; by 20:12 it had
+measured li1 (none at half its limit), met1 (worst 89%) and met2 (worst
+83%) with no conductor over, and was still measuring met3 to met5 when
+this record was written. Its report will be ``build/pcc/b/gds_antenna.rpt``.
 
-Continuous integration on a clean clone of ``1c09d71``, empty HOME, 3
-threads: 5 passed, 0 failed (sign-off function checks 323 s, GDS antenna
-check cases 2 s, flow to global placement of outline A 360 s, early
-sign-off 106 s and 49 s).
+``signoff run signoff/pcc_narrow.toml --record -j 12`` started at 19:47
+in the same chain and had not ended when this record was written, so run
+17 has no sign-off yet; outline B's sign-off figures in the README and
+signoff/pending are still run 16's. Before ``bdfa459`` the targets
+``check-antenna-a`` and ``check-antenna-b`` were declared phony, so make
+applied no rule to them and ``make check-antenna-b`` did nothing (seen
+once on this layout).
+
+Continuous integration on a clean clone, empty HOME, 3 threads: 5
+passed, 0 failed on ``1c09d71`` (sign-off function checks 323 s, GDS
+antenna check cases 2 s, flow to global placement of outline A 360 s,
+early sign-off 106 s and 49 s) and on ``bdfa459`` (319, 2, 400, 96 and
+36 s).

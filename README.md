@@ -126,14 +126,17 @@ runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
   global route sends their nets along the macro's top edge (record,
   section 3.3). The repair route places diodes without the tie cells'
   padding, which the hold stage then restores (record, section 3.4)
-- antenna ratios on the GDS: outline B is being laid out again with the
+- antenna ratios on the GDS: outline B was laid out again with the
   corrected LEF copy (run 17, runs/closure_run17.rst). Its routed database
   after the main detailed route and its antenna rounds, streamed to GDS,
   has no conductor over its limit on any layer (worst 89% of the limit,
-  on met1 and met3), but its route left 618 violations (run 16: 52) for
-  the repair stage, and the run had not reached its final layout or
-  sign-off when this README was written, so the fault stays open on
-  outline B. Outline A was not laid out again, and its run 16 GDS was not
+  on met1 and met3); its final layout (repair, hold and detour stages,
+  fill, GDS at 19:47): the GDS check had measured li1, met1 and met2 with no conductor over (worst 89% and 83% on met1 and met2) and was still measuring met3 to met5 when this README was written. Run 17's sign-off of outline B had not
+  ended when this README was written, so the fault stays open on outline
+  B; the figures in the table above are run 16's. Run 17's flow figures
+  after the detour stage are worse than run 16's: setup -1.047 ns at the
+  slow corner (run 16: -0.421 ns at the same stage), 896 slew and 3
+  capacitance pins. Outline A was not laid out again, and its run 16 GDS was not
   measured by the own check, so the same fault may stand in it
 - the global-route stage's antenna repair sends nets round crowded areas
   (run 16's outline B: one net of a wire-repeater chain into `u_state1`
@@ -153,9 +156,9 @@ runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`1c09d71` with an empty HOME and 3 threads: 5 passed, 0 failed (sign-off
-function checks 323 s, GDS antenna check cases 2 s, flow to global
-placement of outline A 360 s, early sign-off 106 s and 49 s). Later
+`bdfa459` with an empty HOME and 3 threads: 5 passed, 0 failed (sign-off
+function checks 319 s, GDS antenna check cases 2 s, flow to global
+placement of outline A 400 s, early sign-off 96 s and 36 s). Later
 commits change only the README and the run records.
 
 ## Targets and results
