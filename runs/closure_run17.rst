@@ -152,8 +152,8 @@ and GDS ended at 19:47 (``doc/images/run17_final_b.png``).
 GDS antenna check on ``final.gds`` (``make check-antenna-b``, commit
 ``bdfa459``): started at 19:56; by 20:12 it had
 measured li1 (none at half its limit), met1 (worst 89%), met2 (worst
-83%) and met3 (worst 89%) with no conductor over, and was still measuring
-met4 and met5 when this record was written. Its report will be ``build/pcc/b/gds_antenna.rpt``.
+83%), met3 (worst 89%) and met4 (worst 73%) with no conductor over, and
+was still measuring met5 when this record was written. Its report will be ``build/pcc/b/gds_antenna.rpt``.
 
 ``signoff run signoff/pcc_narrow.toml --record -j 12`` started at 19:47
 in the same chain and had not ended when this record was written, so run

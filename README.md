@@ -131,7 +131,7 @@ runs/closure_run12.rst sections 5 and 11, runs/closure_run15.rst section
   after the main detailed route and its antenna rounds, streamed to GDS,
   has no conductor over its limit on any layer (worst 89% of the limit,
   on met1 and met3); its final layout (repair, hold and detour stages,
-  fill, GDS at 19:47): the GDS check had measured li1 and met1 to met3 with no conductor over (worst 89%, 83% and 89% on met1, met2 and met3) and was still measuring met4 and met5 when this README was written. Run 17's sign-off of outline B had not
+  fill, GDS at 19:47): the GDS check had measured li1 and met1 to met4 with no conductor over (worst 89%, 83%, 89% and 73% on met1 to met4) and was still measuring met5 when this README was written. Run 17's sign-off of outline B had not
   ended when this README was written, so the fault stays open on outline
   B; the figures in the table above are run 16's. Run 17's flow figures
   after the detour stage are worse than run 16's: setup -1.047 ns at the
