@@ -123,7 +123,7 @@ OpenROAD's check named 57 nets after the route (70 pins), the first round
 placed 93 diodes and 2 jumpers, and 4 nets were over after its route; the
 second round placed 4 diodes, and none was over after its route
 (``drt_antennas_2.rpt``). Each round's route ran its 30 iterations; the
-stage wrote ``5_2_route.odb`` at 18:41 with 618 violations in the
+stage wrote ``5_2_route.odb`` at 18:35 with 618 violations in the
 router's report (506 shorts, 111 metal spacing, 1 minimum hole), which
 the repair stage's route treats as spots.
 
@@ -132,10 +132,12 @@ That database, written to DEF by ``write_def``, streamed with
 ``fb911cc``; 11 minutes, 3.0 GB): no conductor over its limit on li1 or
 met1 to met5. Measured again with ``1c09d71``, which also reads each
 layer's worst conductor: met1 89%, met2 78%, met3 89% and met4 88% of
-their limits; none reaches half its limit on li1 or met5. The eight nets of section 1 belong to a layout of another
-run and have no counterpart by name here.
-6 Repair stages, final layout and state at the end of this session
-==================================================================
+their limits; none reaches half its limit on li1 or met5. The eight nets
+of section 1 belong to a layout of another run and have no counterpart by
+name here.
+
+6 Repair stages and final layout
+================================
 
 The repair stage (``flow/eco.tcl``) routed 6,700 nets again; its route
 (``flow/eco_drt.tcl``) ended with no violation, and its antenna rounds
@@ -150,21 +152,79 @@ pins over their slew limit and 3 over their capacitance limit. Setup is
 and GDS ended at 19:47 (``doc/images/run17_final_b.png``).
 
 GDS antenna check on ``final.gds`` (``make check-antenna-b``, commit
-``bdfa459``): started at 19:56; by 20:12 it had
-measured li1 (none at half its limit), met1 (worst 89%), met2 (worst
-83%), met3 (worst 89%) and met4 (worst 73%) with no conductor over, and
-was still measuring met5 when this record was written. Its report will be ``build/pcc/b/gds_antenna.rpt``.
+``bdfa459``, 19:56 to 20:19): no conductor over its limit on any layer.
+Its report, ``build/pcc/b/gds_antenna.rpt``, in full::
 
-``signoff run signoff/pcc_narrow.toml --record -j 12`` started at 19:47
-in the same chain and had not ended when this record was written, so run
-17 has no sign-off yet; outline B's sign-off figures in the README and
-signoff/pending are still run 16's. Before ``bdfa459`` the targets
-``check-antenna-a`` and ``check-antenna-b`` were declared phony, so make
-applied no rule to them and ``make check-antenna-b`` did nothing (seen
-once on this layout).
+    # antenna ratios on build/pcc/b/final.gds, net names from build/pcc/b/final.def
+    # levels: li1 met1 met2 met3 met4 met5
+    # level ratio limit gate_um2 diff_um2 side_um2 x_um y_um nets
+    li1: 0 conductors over the limit, none at half its limit or more
+    met1: 0 conductors over the limit, worst conductor at 89% of its limit
+    met2: 0 conductors over the limit, worst conductor at 83% of its limit
+    met3: 0 conductors over the limit, worst conductor at 89% of its limit
+    met4: 0 conductors over the limit, worst conductor at 73% of its limit
+    met5: 0 conductors over the limit, none at half its limit or more
+    conductors over the limit: 0
 
-Continuous integration on a clean clone, empty HOME, 3 threads: 5
-passed, 0 failed on ``1c09d71`` (sign-off function checks 323 s, GDS
-antenna check cases 2 s, flow to global placement of outline A 360 s,
-early sign-off 106 s and 49 s) and on ``bdfa459`` (319, 2, 400, 96 and
-36 s).
+Before ``bdfa459`` the targets ``check-antenna-a`` and
+``check-antenna-b`` were declared phony, so make applied no rule to them
+and ``make check-antenna-b`` did nothing (seen once on this layout).
+
+7 Sign-off of outline B
+=======================
+
+``signoff run signoff/pcc_narrow.toml --record -j 12`` on run 17's
+layout. A first run, started at 19:47, ended with the session after its
+``lvs`` check (1,344 s) and gave no verdict. It was run again from 21:31
+(signoff 1.6d) and ended at 22:25::
+
+    SIGNOFF OPEN pcc_narrow (not signed off): 28 passed; open: slack,
+    electrical
+
+``antenna`` (OpenROAD's check on the routed database, 0 nets), ``drc``
+(236 KLayout rules of the kit's deck, no marker; 3,216 s), ``lvs``,
+``routing`` (0 violations, 0 shorts, 0 opens), ``equiv``, ``gatesim``,
+``ir`` (0.068% on each rail), ``power`` (162.7 mW), ``clocks`` (port
+skew 0.270 ns, clock slew 115 ps), ``placement``, ``macros`` and hold at
+every corner (+0.198, +0.087 and +0.029 ns at ss, tt and ff) pass.
+runs/excerpts_run17.rst holds the command's worst path of every timing
+check and the electrical, clock, DRC, antenna, routing, IR and power
+items (written by ``scripts/excerpts.py`` from this run's report).
+
+The failing items, each with its row in signoff/pending, brought to this
+run's figures (a run of ``signoff run --only slack,electrical`` on the
+same layout then gave OPEN for both):
+
+- setup at ss in func: -1.047 ns on 10 of 21,501 endpoints (1.876 ns in
+  all; run 16: -0.429 ns on 12). The worst,
+  ``u_sequencer.sm_bank_reg`` to ``u_smoother.prediction[14]_reg``, is
+  launched 0.94 ns after the smoother's gated capture clock, with 10.8 ns
+  from the register's output through 7 repeaters and 22 logic cells
+  (run 16: 10.2 ns through as many). The next, -0.203 ns, is
+  ``ref_valid`` to ``u_sequencer.write_bank[0]_reg``.
+- slew at every corner in both modes: 896 pins at ss (run 16: 833), 131
+  at tt, 77 at ff; worst ``u_state1.u_macro/addr0[0]``, 3.021 ns at ss, on
+  net8770, which the repair route laid with 3,367 um of wire for a half
+  perimeter of 335 um. ``scripts/slew_nets.tcl`` on the final database
+  and the func report at ss, diodes left out: 830 cell pins on 366 nets,
+  673 under 0.6 ns, 146 from 0.6 to 1.0 ns, 11 over 1.0 ns; 36 on 16
+  nets laid with over four times their half perimeter of wire; 153 on
+  nets with over 1,000 um of wire.
+- capacitance at every corner in both modes: the read-data pins of
+  ``u_state0``, dout1[28] 74.85 fF, dout1[25] 65.63 fF and dout1[24]
+  29.57 fF at ss against 27.56 fF (run 16: 2 pins).
+
+The diodes of section 5 (2,924 in the final layout) load the nets that
+they sit on; the sign-off's electrical check counts them as
+capacitance. Setup and slew are worse than in run 16 on the same
+floorplan, and were not worked on in this run.
+
+Own checks on outline B's final layout, run by hand with the Makefile's
+commands (``make`` targets that need outline A's final database were not
+run, since outline A was not laid out in this run): the floorplan and
+scan check (``scripts/check_floorplan.tcl``, 22 items passed), scan shift
+(``scripts/scan_shift.py``: 8 of 8 chains return the pattern at their
+length, 4 x 1491 + 3 x 1492 + 55 registers) and the X check
+(``scripts/xcheck.py``: no control output unknown in or after reset)
+passed, as did the GDS antenna check above. The pin comparison of the
+two outlines (``check-pins``) was not run: it reads both final databases.

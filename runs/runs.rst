@@ -743,3 +743,12 @@ uncertainty; a dash means the stage did not produce the figure.
      - --
      - 618 (router)
      - no net over in OpenROAD's check; streamed GDS: no conductor over on li1 to met5, worst 89% of the limit
+   * - 17
+     - closure_run17
+     - outline B: repair, hold and detour stages, fill, GDS, GDS antenna check, ``signoff run --record``
+     - -1.047
+     - -1.876
+     - +0.029 (ff)
+     - --
+     - 0 (kit deck)
+     - SIGNOFF OPEN, 28 passed (open slack, electrical); GDS antenna check: no conductor over on li1 to met5 (worst 89%); 896 slew and 3 capacitance pins at ss
