@@ -181,10 +181,10 @@ to 3.7):
   checked")
 
 Continuous integration (`bash .ci/run`) passed on a clean clone of commit
-`bdfa459` with an empty HOME and 3 threads: 5 passed, 0 failed (sign-off
-function checks 319 s, GDS antenna check cases 2 s, flow to global
-placement of outline A 400 s, early sign-off 96 s and 36 s). Later
-commits change only the README and the run records.
+`7fbed7f` with an empty HOME and 3 threads: 5 passed, 0 failed (sign-off
+function checks 274 s, GDS antenna check cases 2 s, flow to global
+placement of outline A 518 s, early sign-off 134 s and 58 s). Later
+commits change only the README.
 
 ## Targets and results
 
